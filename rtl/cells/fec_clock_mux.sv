@@ -1,0 +1,25 @@
+// Static clock select: clk_test when select_test is 1
+module fec_clock_mux (
+    input  logic clk_func,
+    input  logic clk_test,
+    input  logic select_test,
+    output logic clk_out
+);
+
+    logic select_func;
+
+    // The select is a static test-mode pin, so a plain AND-OR gate is glitch-free here.
+    INVx2_ASAP7_75t_R u_select_inv (
+        .A (select_test),
+        .Y (select_func)
+    );
+
+    AO22x2_ASAP7_75t_R u_mux (
+        .A1 (clk_func),
+        .A2 (select_func),
+        .B1 (clk_test),
+        .B2 (select_test),
+        .Y  (clk_out)
+    );
+
+endmodule
