@@ -1,0 +1,91 @@
+// Beat input registers and valid check
+//
+// A beat loads into the module registers when any phy_valid bit is set, with the bytes of every silent module
+// loaded as zero so that no stale or unknown byte reaches a decoder. Each module has its own clock gate, placed
+// with its 512 registers. The beat is passed to the tiles only while the sequencer accepts, and two flags record
+// a dropped beat and a phy_valid disagreement, the latter also delayed to line up with the tile outputs.
+module fec_beat_in #(
+    parameter int MISMATCH_DELAY = 4
+) (
+    input  logic          clk,
+    input  logic          rst_n,
+    input  logic          scan_mode,
+    input  logic [4095:0] phy_data,
+    input  logic [7:0]    phy_valid,
+    input  logic          accept,
+    output logic [4095:0] module_data,
+    output logic [7:0]    tile_valid,
+    output logic          mismatch,
+    output logic          drop,
+    output logic          mismatch_delayed
+);
+
+    logic any_valid;
+    logic all_valid;
+    logic [MISMATCH_DELAY-1:0] mismatch_pipe;
+
+    assign any_valid = |phy_valid;
+    assign all_valid = &phy_valid;
+
+    // Module registers
+    for (genvar m = 0; m < 8; m++) begin : module_slice
+        logic         gated_clk;
+        logic [511:0] slice_data;
+
+        fec_clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (any_valid),
+            .test_enable (scan_mode),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+            slice_data <= phy_data[512*m +: 512] & {512{phy_valid[m]}};
+        end
+
+        assign module_data[512*m +: 512] = slice_data;
+    end
+
+    // Tile valid
+    // One in_valid register per tile, so that each can sit under its own tile and meet the in_valid budget. The
+    // copies are identical, so synthesis must be told to keep them.
+    for (genvar t = 0; t < 8; t++) begin : valid_copy
+        logic held;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                held <= 1'b0;
+            end else begin
+                held <= any_valid && accept;
+            end
+        end
+
+        assign tile_valid[t] = held;
+    end
+
+    // Beat flags
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            mismatch <= 1'b0;
+            drop <= 1'b0;
+        end else begin
+            mismatch <= any_valid && !all_valid;
+            drop <= any_valid && !accept;
+        end
+    end
+
+    // Mismatch delay to the tile outputs
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            mismatch_pipe <= '0;
+        end else begin
+            mismatch_pipe[0] <= mismatch;
+            for (int stage = 1; stage < MISMATCH_DELAY; stage++) begin
+                mismatch_pipe[stage] <= mismatch_pipe[stage-1];
+            end
+        end
+    end
+
+    assign mismatch_delayed = mismatch_pipe[MISMATCH_DELAY-1];
+
+endmodule
