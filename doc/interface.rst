@@ -548,13 +548,13 @@ Power-good is acted on as follows.
      - synchronised power-good
    * - UP_WAIT
      - A low cycle restarts the debounce count, with no fault and no interrupt.
-   * - UP_RESET, UP_CLEAR, ON
+   * - UP_RESET, UP_CLEAR, ON, DOWN_DRAIN
      - A low cycle is a fault. The clamps are set on the next edge and beats are dropped from then on.
        ``pg_fault`` is set, ``CTRL.fec_on`` is cleared, and the sequencer goes to DOWN_STOP, then DOWN_WAIT and
        OFF.
    * - DOWN_WAIT
      - The sequencer waits for it to read low.
-   * - OFF, DOWN_DRAIN, DOWN_STOP
+   * - OFF, DOWN_STOP
      - Ignored.
 
 After a fault in ON, ``rx_valid`` reads 0 from the PG_CLAMP-th ``core_clk`` edge after the pin falls. The beats that
@@ -629,7 +629,9 @@ performed once after the later event.
      - A fault, as in the power-good table above.
    * - power-good falls late, after ``pwr_fec_en`` has fallen
      - The sequencer stays in DOWN_WAIT until it reads low. A power-up request made meanwhile is held.
-   * - power-good changes in OFF, DOWN_DRAIN or DOWN_STOP
+   * - power-good falls in DOWN_DRAIN, with the clamps still open
+     - A fault, as in the power-good table above.
+   * - power-good changes in OFF or DOWN_STOP
      - Ignored.
    * - ``phy_valid`` bits disagree, including on the first beat after a reset
      - The beat is taken or dropped by the sequencer state, with zeros for the silent modules, all sixteen

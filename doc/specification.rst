@@ -435,12 +435,11 @@ first, then ``fec_on`` at 0, then the end of a count. The sequencer sets the int
 entry to ON or OFF.
 
 Power-good is watched in UP_WAIT for the debounce and in DOWN_WAIT for the fall. From the end of the debounce
-(UP_RESET, UP_CLEAR and ON) a low power-good sets the clamps at once, drops ``accept``, sets ``pg_fault``, clears
-``CTRL.fec_on`` and goes to DOWN_STOP. Only a complete new power-up from software opens the clamps again (finding
-S2). The beats in flight during the synchroniser's cycles and in the pipeline are lost and are not counted.
-Power-good is ignored in the other states. Note that this includes DOWN_DRAIN, where the clamps are still open. The
-regulator only drops power-good after ``pwr_fec_en`` falls in DOWN_WAIT, so only a regulator fault during those
-eight cycles could pass unpowered tile outputs.
+until the clamps are set again (UP_RESET, UP_CLEAR, ON and DOWN_DRAIN) a low power-good sets the clamps at once,
+drops ``accept``, sets ``pg_fault``, clears ``CTRL.fec_on`` and goes to DOWN_STOP. Only a complete new power-up from
+software opens the clamps again (finding S2). The beats in flight during the synchroniser's cycles and in the
+pipeline are lost and are not counted. DOWN_DRAIN is included because the clamps are still open while the pipeline
+drains. Power-good is ignored in OFF and DOWN_STOP, where the clamps are already set.
 
 ``scan_mode`` overrides the sequencer. It opens all data clamps and clock gates and holds ``pwr_fec_en`` high. Scan
 test thus runs with VDD_FEC on, and shifting does not move the regulator.
