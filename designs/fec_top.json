@@ -51,7 +51,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/fec_model.py",
-  "macros": [],
+  "macros": ["fec_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/fec_top/config.mk", "sdc": ["constraints/fec_top/func.sdc"]},
   "goal": {"figure": "bench_stream_gbps", "claimed": null},

@@ -443,7 +443,7 @@ Fields
      - 0
      - RW1C
      - 0
-     - ``pg_fault``, power-good fell in UP_RESET, UP_CLEAR or ON
+     - ``pg_fault``, power-good fell in UP_RESET, UP_CLEAR, ON or DOWN_DRAIN
    * - ``IRQ_STATUS``
      - 1
      - RW1C
