@@ -1,0 +1,45 @@
+# Block views for the level above: Liberty at one corner a session, and the LEF
+#   ABSTRACT_SOURCE   database stem in RESULTS_DIR (3_place, 6_final)
+#   ABSTRACT_CORNER   platform corner (WC, TC, BC)
+#   ABSTRACT_VIEW     name of the view (SS, TT, FF)
+#   ABSTRACT_SDC      constraints the views are written from
+#   ABSTRACT_DIR      output folder
+#   ABSTRACT_LEF      1 to write the LEF in this session too
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# One corner only: with several loaded, every view gets the slow clock-to-output
+foreach lib $::env($::env(ABSTRACT_CORNER)_NLDM_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# write_timing_model counts an input's driving cell into every arc from it, which the level
+# above would count again, so the constraints are read with set_driving_cell switched off.
+rename set_driving_cell abstract_set_driving_cell
+proc set_driving_cell {args} {}
+if {[string match 6_* $::env(ABSTRACT_SOURCE)]} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(ABSTRACT_SDC)
+rename set_driving_cell {}
+rename abstract_set_driving_cell set_driving_cell
+
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+
+# The level above adds its own source latency
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(ABSTRACT_DIR)
+set name $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$::env(ABSTRACT_VIEW) -cell_name $name \
+    $::env(ABSTRACT_DIR)/${name}_$::env(ABSTRACT_VIEW).lib
+if {$::env(ABSTRACT_LEF)} {
+    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$name.lef
+}
