@@ -173,3 +173,12 @@ tile-check-floorplan-test:
 
 # fec_top
 -include flow/fec_top/top.mk
+
+# Picture of the routed tile
+.PHONY: tile-image-final
+tile-image-final: tile-final
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) run RUN_SCRIPT=$(COMMON)/image.tcl RUN_LOG_NAME_STEM=image_final \
+		IMAGE_DB=6_final.odb IMAGE_FILE=$(TILE_WORK)/fec_tile_final_full.png
+	mkdir -p runs/img
+	magick $(TILE_WORK)/fec_tile_final_full.png -resize 50% -colors 64 -define png:compression-level=9 \
+		runs/img/fec_tile_final.png

@@ -68,3 +68,9 @@ reason = "scan flops are swapped in and stitched after synthesis"
 
 [power]
 workload = "test=workload"
+
+# Lane bit 0 of codeword k is k itself, so codeword 0 always reports an even lane.
+[[allow]]
+what = "constant_output"
+names = ["out_lane[0]"]
+reason = "lane number bit 0 equals the codeword index k, which is 0 for the first codeword"

@@ -16,8 +16,10 @@ add_pdn_ring -grid tile -layers {M5 M4} -widths {0.12 0.12} -spacings {0.072} -c
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Strap centres on M5 tracks (0.012 + 0.048n um), a pair every 112 tracks
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 0.324 \
+# Strap centres on M5 tracks (0.012 + 0.048n um), a pair every 83 tracks. Ten pairs span the core with the
+# last one about 1.4 um from the east edge. At 112 tracks the rails ran 5.2 um past the last strap, and the
+# static drop there (0.34% on VDD, 0.40% on VSS) broke the tile's 0.3% share.
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 3.984 -offset 0.324 \
     -extend_to_core_ring
 
 add_pdn_connect -grid tile -layers {M1 M2}
