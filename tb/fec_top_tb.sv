@@ -28,9 +28,18 @@ module fec_top_tb;
   localparam int AXI_RESPONSE = 8;
   localparam int IRQ_DELAY = 2;
   localparam int RESET_ACCEPT = 4;
-  localparam int RESET_RECOVER = 6;
+  localparam int RESET_RECOVER = 8;
   localparam int CORE_RESET_MIN = 4;
   localparam int AXI_RESET_MIN = 4;
+
+  // Synchroniser depths, in core_clk edges from a pin sample to the edge that acts on it. Power-good
+  // is used straight from its synchroniser. The core reset may be registered again behind its own, so
+  // we accept any lag up to RESET_ACCEPT axi_clk cycles, after which the block counts as in reset at
+  // its AXI port.
+  localparam int SYNC_MIN = 2;
+  localparam int SYNC_MAX = 3;
+  localparam int CORE_RESET_LAG_MAX = 2 * RESET_ACCEPT;
+  localparam int HISTORY = 16;
 
   // Sequencer state codes
   localparam int ST_OFF = 0;
@@ -389,8 +398,8 @@ module fec_top_tb;
   // as a range from low to high. Drop and mismatch counts and causes land by COUNT_DELAY or earlier,
   // and the sequencer's causes on its own edge or the next.
   class Hypothesis;
-    logic [3:1] core_depths;
-    logic [3:1] pg_depths;
+    logic [CORE_RESET_LAG_MAX:1] core_depths;
+    logic [CORE_RESET_LAG_MAX:1] pg_depths;
 
     int state;
     int count;
@@ -460,9 +469,9 @@ module fec_top_tb;
       return (value > COUNT_MAX) ? COUNT_MAX : value;
     endfunction
 
-    function void start(input logic [3:1] depths);
-      core_depths = depths;
-      pg_depths = depths;
+    function void start(input logic [CORE_RESET_LAG_MAX:1] core_set, input logic [CORE_RESET_LAG_MAX:1] pg_set);
+      core_depths = core_set;
+      pg_depths = pg_set;
       state = ST_DOWN_WAIT;
       count = 0;
       fault_pulse = 0;
@@ -605,12 +614,12 @@ module fec_top_tb;
     endfunction
 
     // A register read: the value lies in low..high once the free bits are masked off
-    function void read(input logic [11:0] address, input logic [7:0] pg_history, output logic [31:0] low,
+    function void read(input logic [11:0] address, input logic [HISTORY-1:0] pg_history, output logic [31:0] low,
                        output logic [31:0] high, output logic [31:0] free);
       logic [11:0] word_address = address & 12'hFFC;
       bit good_high = 0;
       bit good_low = 0;
-      for (int d = 1; d <= 3; d++) begin
+      for (int d = 1; d <= CORE_RESET_LAG_MAX; d++) begin
         if (pg_depths[d] && pg_history[d-1]) good_high = 1;
         if (pg_depths[d] && !pg_history[d-1]) good_low = 1;
       end
@@ -910,8 +919,8 @@ module fec_top_tb;
   Hypothesis hypotheses [$];
 
   // Pin samples taken by the model at each core edge, bit 0 the latest
-  logic [7:0] core_pin_history;
-  logic [7:0] pg_pin_history;
+  logic [HISTORY-1:0] core_pin_history;
+  logic [HISTORY-1:0] pg_pin_history;
   bit core_known;
 
   // Transfer held by the slave, as seen on the pins
@@ -1321,16 +1330,16 @@ module fec_top_tb;
       // split by the synchroniser depths that disagree on this edge
       for (int reset_value = 0; reset_value <= 1; reset_value++) begin
         for (int good_value = 0; good_value <= 1; good_value++) begin
-          logic [3:1] core_part;
-          logic [3:1] pg_part;
+          logic [CORE_RESET_LAG_MAX:1] core_part;
+          logic [CORE_RESET_LAG_MAX:1] pg_part;
           Hypothesis part;
-          core_part = 3'h0;
-          pg_part = 3'h0;
-          for (int d = 1; d <= 3; d++) begin
+          core_part = '0;
+          pg_part = '0;
+          for (int d = 1; d <= CORE_RESET_LAG_MAX; d++) begin
             if (hypotheses[i].core_depths[d] && (!core_pin_history[d-1]) == reset_value) core_part[d] = 1'b1;
             if (hypotheses[i].pg_depths[d] && pg_pin_history[d-1] == good_value) pg_part[d] = 1'b1;
           end
-          if (core_part != 3'h0 && pg_part != 3'h0) begin
+          if (core_part != '0 && pg_part != '0) begin
             if (core_part == hypotheses[i].core_depths && pg_part == hypotheses[i].pg_depths) begin
               part = hypotheses[i];
             end else begin
@@ -1368,9 +1377,9 @@ module fec_top_tb;
     end
 
     // synchronisers and history of the interrupt line
-    core_pin_history = {core_pin_history[6:0], core_rst_n};
-    pg_pin_history = {pg_pin_history[6:0], pwr_fec_good};
-    if (core_pin_history[3:0] == 4'h0) core_known = 1;
+    core_pin_history = {core_pin_history[HISTORY-2:0], core_rst_n};
+    pg_pin_history = {pg_pin_history[HISTORY-2:0], pwr_fec_good};
+    if (core_pin_history[CORE_RESET_LAG_MAX:0] == '0) core_known = 1;
     if (core_known) core_known_cycles++;
     foreach (hypotheses[i]) begin
       hypotheses[i].irq_can_low = {hypotheses[i].irq_can_low[14:0],
@@ -1668,6 +1677,18 @@ module fec_top_tb;
       waited++;
       if (waited > limit) begin
         report($sformatf("sequencer never reached state %0d (model in %0d)", state, model_state()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_debounce(input int count, input int limit = 3000);
+    int waited = 0;
+    while (model_state() != ST_UP_WAIT || hypotheses[0].count < count) begin
+      core_step();
+      waited++;
+      if (waited > limit) begin
+        report($sformatf("debounce count never reached %0d (model in state %0d)", count, model_state()));
         return;
       end
     end
@@ -2327,6 +2348,16 @@ module fec_top_tb;
       read_quiet(ADDR_IRQ_STATUS);
     end
 
+    // park timed from the debounce count, across the end of UP_WAIT and all of UP_RESET
+    for (int offset = 0; offset < 13; offset++) begin
+      axi_write(ADDR_CTRL, 32'h1);
+      wait_debounce(DEBOUNCE - 4);
+      core_step(offset);
+      axi_write(ADDR_CTRL, 32'h0);
+      wait_state(ST_OFF);
+      read_quiet(ADDR_IRQ_STATUS);
+    end
+
     // power-up request during power-down, at offsets through DOWN_DRAIN, DOWN_STOP and DOWN_WAIT
     for (int offset = 0; offset < 18; offset += 3) begin
       power_up();
@@ -2626,6 +2657,12 @@ module fec_top_tb;
     endcase
   endfunction
 
+  function automatic logic [CORE_RESET_LAG_MAX:1] depth_range(input int low, input int high);
+    logic [CORE_RESET_LAG_MAX:1] depths = '0;
+    for (int d = low; d <= high; d++) depths[d] = 1'b1;
+    return depths;
+  endfunction
+
   task automatic initialise();
     Hypothesis h;
     error_count = 0;
@@ -2708,17 +2745,15 @@ module fec_top_tb;
     first_taken_cycle = -1;
     matched_beats = 0;
     last_beat_cycle = -100;
-    core_pin_history = 8'hFF;
-    pg_pin_history = 8'h00;
+    core_pin_history = '1;
+    pg_pin_history = '0;
     core_known = 0;
     core_known_cycles = 0;
     for (int i = 0; i < TABLE_SIZE; i++) Beats::mismatch[i] = 0;
 
-    // The specification gives a synchroniser two or three edges. The kit's flop model evaluates as
-    // one stage in this simulator, so a chain of two acts in one edge, and that depth is allowed too.
     hypotheses.delete();
     h = new;
-    h.start(3'b111);
+    h.start(depth_range(SYNC_MIN, CORE_RESET_LAG_MAX), depth_range(SYNC_MIN, SYNC_MAX));
     hypotheses.push_back(h);
   endtask
 
