@@ -714,6 +714,13 @@ Numbers
    * - IRQ_DELAY
      - 2 ``axi_clk`` cycles
      - longest delay from a change of ``IRQ_STATUS & IRQ_ENABLE`` to ``irq``
+   * - RESET_LAG
+     - 2 to 8 ``core_clk`` edges
+     - from a change of ``core_rst_n`` at the pin to the same change at every core register (the design takes 4 or
+       5: the synchroniser, then two register stages that fan the reset out)
+   * - SEQ_CAUSE_DELAY
+     - 0 or 1 ``core_clk`` edge
+     - from the sequencer's state change to its interrupt cause (``pg_fault``, ``power_done``) in ``IRQ_STATUS``
    * - RESET_ACCEPT
      - 4 ``axi_clk`` edges
      - after a reset pin falls, the last edge on which a transfer can still be accepted
