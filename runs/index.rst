@@ -1,0 +1,70 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS for setup and at FF for hold, in ps; overflow is the global
+route's; DRC counts detailed-route violations (the sign-off DRC is in the record). Each row has its record beside this
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - tile-r1
+     - fec_tile
+     - detailed placement
+     - +24.5
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 1,654
+     - tile-r1-synthesis-placement.rst
+   * - tile-r2a
+     - fec_tile
+     - global route (failed)
+     - +4.6 (tree)
+     - 0
+     - +10.2 (tree)
+     - 313
+     - not run
+     - not recorded
+     - tile-r2-route.rst
+   * - tile-r2b
+     - fec_tile
+     - GDS
+     - +10.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 1,777
+     - tile-r2-route.rst
+   * - tile-r3
+     - fec_tile
+     - GDS, whole sign-off run
+     - +11.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 1,780
+     - tile-r3-grid-signoff.rst
+   * - top-r1
+     - fec_top
+     - detailed placement
+     - -92.7
+     - -635.4
+     - -142.4 (ideal clocks)
+     - see record
+     - not run
+     - 6,039 (own cells, synthesis)
+     - top-r1-floorplan-placement.rst

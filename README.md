@@ -1,0 +1,76 @@
+# Chiniot-FEC: receive FEC adapter for a raw-mode die-to-die link
+
+This repository holds one block, the receive forward-error-correction adapter of one die-to-die port, in ASAP7 at
+1.125 GHz. Eight PHY modules deliver a 4,096-bit beat per core cycle. The adapter splits it into sixteen RS(32,29)
+codewords over GF(2^8), corrects one symbol and poisons what it cannot correct in each, and sends a 3,712-bit data
+stream with sixteen poison bits north, six cycles after the beat arrived. Eight identical decode tiles (`fec_tile`)
+sit on the switchable rail VDD_FEC. The always-on top (`fec_top`) registers the beats, deinterleaves them, clamps
+every tile output, counts corrected symbols on each of the 128 lanes, sequences the tile power and serves its CSRs
+over AXI4-Lite.
+
+![fec_tile after routing](runs/img/fec_tile_final.png)
+
+**The design is not signed off.** No level has a SIGNOFF PASS yet. The open items stand in `signoff/pending`, each
+with its figure, and the runs are recorded in `runs/`.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock | 1.125 GHz (888.889 ps) | tile: setup +11.7 ps at SS, hold +9.2 ps at FF, extracted; top: placed only, -92.7 ps at SS | tile-r3, top-r1 |
+| latency, module beat to stream | at most 8 cycles, fixed | 6 (`FIGURE latency_cycles`) | bench `+test=sustained` |
+| stream payload rate, beats on 8 of 9 cycles | at least 3,711 Gb/s | 3,711.9995 Gb/s (3712 as sign-off rounds it) | bench `+test=sustained` |
+| tile size | estimate 21,000 instances | 9,216 cells at first synthesis, 10,830 placed and routed (`LANES` = 2) | tile-r1, tile-r3 |
+| top's own size | estimate 15,500 instances | 46,206 cells at synthesis (12,000 of them INVx1 behind QN-only flops) | top-r1 |
+| tile outline and starting utilization | 1:2, 54% | 40.014 x 80.028 um, 53.6% | tile-r1 |
+| channels between tiles | at most 10 um | 9.954 um | top-r1 |
+| SLVT share | at most 25% per level | tile 0% (LVT 15.7%); top 0% at synthesis (RVT and LVT only) | tile-r1, top-r1 |
+| static IR drop, tile share | 0.3% | 0.184% (1.29 mV) | tile-r3 |
+| static IR drop, top share | 2.1% on VDD and VDD_FEC | not run (top not routed) | |
+| tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | tile-r3 |
+| top routing and GDS | routed in all three modes | not reached | |
+| clamps on every tile output | exit criterion 2 | 3,880 outputs clamped in the synthesized top (`scripts/check_clamps.py`); final netlist not yet made | CI step `clamps` |
+| power cycle with tile outputs unknown | exit criterion 3 | passes on a synthesized top netlist; final netlist not yet made | `tests/power_cycle` |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20; tile 5 of 15 in the control draw (open) | CI, tile-r3 |
+| coverage | 90% of lines and branches | top 99.3% of lines, 99.1% of branches; tile passes | tile-r3 |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface (ports, CSRs and every collision), design review table, integration notes |
+| `model/` | Python reference model with its self-test, and the generator of `tests/cases/codewords.hex` |
+| `rtl/cells`, `rtl/tile`, `rtl/top` | SystemVerilog, one module per file; kit cells only behind the wrappers in `rtl/cells` |
+| `tb/` | the self-checking top-level testbench (eleven runs) |
+| `constraints/` | SDC of each level by mode (tile `func`, `shift`; top `func`, `fec_off`, `shift`) |
+| `upf/` | power intent of both domains |
+| `flow/` | ORFS settings and the floorplan, pin, grid, scan, clock and hook scripts of each level |
+| `scripts/`, `tests/` | the project's own checks, each with a bad input in `tests/cases/` that it is seen to fail on |
+| `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The project needs the machine's EDA installation and makes no copy of it: OpenROAD and OpenSTA, OpenROAD-flow-scripts
+in `$FLOW_HOME` with its asap7 platform, Yosys with its built-in slang front end, Verilator, Icarus Verilog, KLayout,
+Python 3, GNU make, and `signoff`, the sign-off command of this machine. Only a SIGNOFF PASS from `signoff` counts as
+signed off. The pictures in `runs/img` are drawn with ImageMagick (`magick`), which is not needed for the checks.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model's self-test, the bad inputs of the project's own checks, `signoff run --only lock,design,bench,mutants`
+at both levels, the tile flow through global placement with its stage checks and the floorplan and scan targets,
+`signoff run --early` on the placed tile and on the synthesized top, and the clamp check on the synthesized top.
+
+The flow, stage by stage (each stage saves its database and runs again only when the content of its inputs changes):
+
+    make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
+    make top-synth top-floorplan top-place
+    signoff run signoff/fec_tile.toml
+    signoff run signoff/fec_top.toml
+
+`build/` may be a link to a folder that survives between checkouts.
