@@ -25,8 +25,7 @@ With H = 200 um the beat and stream pins fit on three vertical layers within the
 more than 20% per net over the tile row, as the IR budget assumes.
 
 Placement went through several rounds on the same floorplan. The first ones missed by up to -92.7 ps on the paths
-from ``phy_valid`` to the module clock-gate enables across the 400 um south band. The last round placed the
-per-tile copies of the valid and clamp registers near their loads.
+from ``phy_valid`` to the module clock-gate enables across the 400 um south band.
 
 .. list-table::
    :header-rows: 1
