@@ -712,3 +712,25 @@ The sizes below are estimates. Each is restated from the first synthesis, and ne
 
 The top alone comes to about 4,100 module registers, 3,700 stream registers, 3,900 clamps, the CSRs and the lane
 counters. ``LANES`` is set from the first synthesis so that the tile comes nearest its estimate.
+
+The first synthesis restates them as follows (runs tile-r1 and top-r1 in ``runs/``). Two decode lanes come nearest
+the tile estimate, so ``LANES`` is 2. The tile's outline is then solved from 1,576 um2 of cells with scan flops at 54%,
+which gives 39.8 um and is raised to the 40 um minimum width above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - figure
+     - first synthesis
+     - note
+   * - ``fec_tile`` cells, ``LANES`` = 2
+     - 9,216 (1,427 um2)
+     - 10,830 placed and routed; ``LANES`` = 1 gives 6,602
+   * - ``fec_tile`` outline
+     - 40.014 x 80.028 um
+     - 53.6% at the start
+   * - ``fec_top`` own cells
+     - 46,206 (6,039 um2)
+     - about 12,000 INVx1 behind QN-only flops, 4,096 ANDs that zero silent modules, 3,712 ANDs of the stream
+       registers' reset

@@ -24,7 +24,7 @@ with its figure, and the runs are recorded in `runs/`.
 | top's own size | estimate 15,500 instances | 46,206 cells at synthesis (12,000 of them INVx1 behind QN-only flops) | top-r1 |
 | tile outline and starting utilization | 1:2, 54% | 40.014 x 80.028 um, 53.6% | tile-r1 |
 | channels between tiles | at most 10 um | 9.954 um | top-r1 |
-| SLVT share | at most 25% per level | tile 0% (LVT 15.7%); top 0% at synthesis (RVT and LVT only) | tile-r1, top-r1 |
+| SLVT share | at most 25% per level | tile 0% (LVT 15.7%); top 0.46% placed | tile-r1, top-r1 |
 | static IR drop, tile share | 0.3% | 0.184% (1.29 mV) | tile-r3 |
 | static IR drop, top share | 2.1% on VDD and VDD_FEC | not run (top not routed) | |
 | tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | tile-r3 |
