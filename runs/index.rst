@@ -63,8 +63,8 @@ file.
      - detailed placement
      - -92.7
      - -635.4
-     - -142.4 (ideal clocks)
-     - see record
+     - -145.0 (ideal clocks)
+     - 289
      - not run
      - 6,039 (own cells, synthesis)
      - top-r1-floorplan-placement.rst

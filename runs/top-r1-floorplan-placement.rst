@@ -60,6 +60,9 @@ from ``phy_valid`` to the module clock-gate enables across the 400 um south band
 
 The placed WNS is within 5% of the period (-44 ps). The worst remaining paths run from ``phy_valid[7]`` to the
 per-tile valid copies and from ``axi_wdata`` and ``axi_wstrb`` to the AXI request registers. Hold is not repaired
-before the clock tree, which has not been built yet, and the top has not been routed. The global route check of the
-deinterleave crossing has not given a final overflow figure in this run. The picture of the placed top is
+before the clock tree, which has not been built yet, and the top has not been routed. The global route of the placed
+top (``make top-grt``, cut to 10 rip-up rounds to finish in 22 minutes) left a total overflow of 289: 137 on M6, 92
+on M4 and 47 on M2, at 11.4% overall usage, all between x = 300 and 400 um in the south band and over tiles 3 and 4,
+where the deinterleave wires of the middle modules cross. H = 200 um is therefore not yet confirmed by a clean global
+route. The picture of the placed top is
 ``runs/img/fec_top_place.png``.
