@@ -56,7 +56,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -25,7 +25,7 @@
   "clocks": [
     {"port": "core_clk", "period_ns": 0.888889, "target_ns": 0.888889},
     {"port": "axi_clk", "period_ns": 1.777778, "target_ns": 1.777778},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
@@ -46,7 +46,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

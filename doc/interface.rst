@@ -283,9 +283,14 @@ decodes the codewords 2t+k for k = 0, 1.
 
 A beat with ``in_valid`` high leaves on the outputs TILE_LATENCY cycles later with ``out_valid`` high for one cycle.
 With ``LANES`` = 2 the tile takes a beat in every cycle. For a fix at position p of codeword c = 2t+k the lane is 16
-(p div 4) + ((c + 4 (p mod 4)) mod 16). A reset (``rst_n`` low for at least one ``clk`` edge) clears ``out_valid``,
-``out_poison``, ``out_fixed``, ``out_lane`` and the inner valid bits. ``out_data`` has no reset. The outputs are
-meaningful only while ``out_valid`` is 1.
+(p div 4) + ((c + 4 (p mod 4)) mod 16).
+
+Between beats the output registers hold the last beat. A reset clears ``out_valid``, ``out_poison``, ``out_fixed``,
+``out_lane`` and the inner valid bits on the first ``clk`` edge with ``rst_n`` low, and the beats still in the
+pipeline are lost. ``out_poison``, ``out_fixed`` and ``out_lane`` then read 0 until the next beat leaves, also after
+``rst_n`` rises. ``out_data`` has no reset, and on that first edge it may still take a beat that the reset drops. In
+functional operation the top uses the outputs only while ``out_valid`` is 1, but in scan capture the stream registers
+show them in every cycle (see *Receive FEC adapter (fec_top)*, section Scan).
 
 Beats and the stream
 ====================

@@ -685,6 +685,37 @@ That makes 27 scan inputs and 27 scan outputs. The tile ``scan_in`` pins come st
 script. All ``scan_out`` bits read 0 while ``scan_mode`` is 0. Note that ``scan_en`` drives the scan select of all
 flops and the test enable of the tile clock gates directly, so it must be 0 in functional operation.
 
+Capture
+-------
+
+A capture cycle is a ``scan_clk`` edge with ``scan_mode`` at 1 and ``scan_en`` at 0. Every register then takes its
+functional input. The clamps, the tile clock gates and the clock gates of the top's units are open in every sequencer
+state, so the registers behind those gates load on every edge, while the clock gates inside the tile still follow
+their enables. The sequencer has no clock gate and works as in functional operation, so it still drives the tile
+reset. The stream registers load the tile outputs on every edge, and not only with a beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - register
+     - functional
+     - capture
+   * - ``rx_valid``
+     - AND of the clamped ``out_valid`` bits
+     - AND of the ``out_valid`` bits
+   * - ``rx_data``
+     - clamped ``out_data``, when that AND is 1
+     - ``out_data``, on every edge
+   * - ``rx_poison``
+     - clamped ``out_poison`` OR the delayed mismatch bit, when that AND is 1
+     - ``out_poison`` OR the delayed mismatch bit, on every edge
+
+Capture thus shows the tile's own reset, which the clamps hide in functional operation. Take a power-good fault in
+ON with beats in flight, or a power cycle after a poisoned beat. Once the tile reset has acted, and while no beat
+arrives and the delayed mismatch bit is clear, every capture edge loads ``rx_valid`` and ``rx_poison`` with 0, and
+``rx_data`` keeps the data of the last beat that the tiles decoded.
+
 Sizes
 =====
 

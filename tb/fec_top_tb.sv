@@ -32,6 +32,10 @@ module fec_top_tb;
   localparam int CORE_RESET_MIN = 4;
   localparam int AXI_RESET_MIN = 4;
 
+  // Scan capture
+  localparam int SCAN_PERIOD_PS = 10000;
+  localparam int CAPTURE_EDGES = 6;
+
   // Synchroniser depths, in core_clk edges from a pin sample to the edge that acts on it. Power-good
   // is used straight from its synchroniser. The core reset may be registered again behind its own, so
   // we accept any lag up to RESET_ACCEPT axi_clk cycles, after which the block counts as in reset at
@@ -123,6 +127,7 @@ module fec_top_tb;
   int error_count;
   int hypothesis_peak;
   bit run_finished;
+  bit stream_unchecked;
 
   function automatic void report(input string message);
     error_count++;
@@ -1021,7 +1026,7 @@ module fec_top_tb;
     bit matched;
 
     if (!scan_mode && scan_out !== 27'h0) report($sformatf("scan_out %h while scan_mode is 0", scan_out));
-    if (!core_known) return;
+    if (!core_known || stream_unchecked) return;
 
     first_problem = "";
     foreach (hypotheses[i]) begin
@@ -2639,6 +2644,78 @@ module fec_top_tb;
     read_all_counts();
   endtask
 
+  // Scan capture with the tiles idle after a tile reset. The stream registers then load the tile outputs on every
+  // scan_clk edge, and valid and poison must read 0. The model does not follow scan_clk, so the stream is left out
+  // of its check, and the caller takes it back once the stream agrees with the model again.
+  task automatic scan_capture(input string when);
+    logic [3711:0] held_data = rx_data;
+
+    traffic_mode = TRAFFIC_IDLE;
+    core_step(2);
+    stream_unchecked = 1;
+
+    // Hold the pins, so that the regulator does not answer the pwr_fec_en that scan_mode raises.
+    stimulus_on = 0;
+    do core_step(); while (cycle % 2 != 1);
+    scan_mode = 1;
+
+    for (int edge_count = 1; edge_count <= CAPTURE_EDGES; edge_count++) begin
+      #(SCAN_PERIOD_PS / 2) scan_clk = 1;
+      #(SCAN_PERIOD_PS / 2) scan_clk = 0;
+      if (rx_valid !== 1'b0 || rx_poison !== 16'h0 || pwr_fec_en !== 1'b1)
+        report($sformatf("scan capture %0d %s: rx_valid %b, rx_poison %h, pwr_fec_en %b", edge_count, when, rx_valid,
+                         rx_poison, pwr_fec_en));
+      if (rx_data !== held_data) report($sformatf("scan capture %0d %s: rx_data changed", edge_count, when));
+    end
+
+    do core_step(); while (cycle % 2 != 1);
+    scan_mode = 0;
+    stimulus_on = 1;
+  endtask
+
+  task automatic test_capture();
+    // power-good fault with the pipeline full, so that the tile reset meets valid bits in flight
+    power_up();
+    phy_data = Code::make_beat(0, -1);
+    traffic_fixed_data = 1;
+    traffic_mode = TRAFFIC_FULL;
+    core_step(20);
+    force_low_hold = 1;
+    wait_state(ST_DOWN_STOP);
+    traffic_mode = TRAFFIC_IDLE;
+    wait_state(ST_OFF);
+    force_low_hold = 0;
+    core_step(40);
+
+    scan_capture("after the fault");
+
+    // The beats were clean and all carried the same data, so the stream agrees with the model again at once.
+    stream_unchecked = 0;
+    traffic_fixed_data = 0;
+    core_step(10);
+
+    // poisoned beats, then a power cycle with the tile idle at its reset and at the release
+    power_up();
+    traffic_mode = TRAFFIC_QUEUE;
+    queue_random_beats(4, 2);
+    queue_gap(3);
+    wait_queue();
+    drain();
+    power_down();
+    power_up();
+    scan_capture("after the power cycle");
+
+    // the stream follows the model again once a beat has left
+    traffic_mode = TRAFFIC_QUEUE;
+    queue_random_beats(3, 1);
+    wait_queue();
+    core_step(LATENCY + 2);
+    stream_unchecked = 0;
+    drain();
+    read_all_counts();
+    power_down();
+  endtask
+
   // Run
 
   function automatic int offset_for(input string name);
@@ -2653,6 +2730,7 @@ module fec_top_tb;
       "reset_core": return 12;
       "reset_axi": return 140;
       "reset_both": return 60;
+      "capture": return 45;
       default: return 1 + int'(seed % 150);
     endcase
   endfunction
@@ -2668,6 +2746,7 @@ module fec_top_tb;
     error_count = 0;
     hypothesis_peak = 1;
     run_finished = 0;
+    stream_unchecked = 0;
     cycle = 0;
     core_clk = 0;
     axi_clk = 0;
@@ -2792,6 +2871,7 @@ module fec_top_tb;
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
       "random": test_random();
+      "capture": test_capture();
       default: report($sformatf("unknown test %s", test_name));
     endcase
 

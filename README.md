@@ -41,7 +41,7 @@ with its figure, and the runs are recorded in `runs/`.
 | `doc/` | specification, interface (ports, CSRs and every collision), design review table, integration notes |
 | `model/` | Python reference model with its self-test, and the generator of `tests/cases/codewords.hex` |
 | `rtl/cells`, `rtl/tile`, `rtl/top` | SystemVerilog, one module per file; kit cells only behind the wrappers in `rtl/cells` |
-| `tb/` | the self-checking top-level testbench (eleven runs) |
+| `tb/` | the self-checking top-level testbench (twelve runs) |
 | `constraints/` | SDC of each level by mode (tile `func`, `shift`; top `func`, `fec_off`, `shift`) |
 | `upf/` | power intent of both domains |
 | `flow/` | ORFS settings and the floorplan, pin, grid, scan, clock and hook scripts of each level |
