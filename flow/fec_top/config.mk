@@ -20,7 +20,8 @@ TOP_RTL ?= $(wildcard $(FEC_ROOT)/rtl/cells/*.sv) $(wildcard $(FEC_ROOT)/rtl/top
 export VERILOG_FILES     = $(TOP_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES  = fec_tile
-export SDC_FILE          = $(FEC_ROOT)/constraints/fec_top/func.sdc
+export TOP_CONSTRAINTS   = $(FEC_ROOT)/constraints/fec_top
+export SDC_FILE          = $(TOP_FLOW_DIR)/flow.sdc
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_keep.tcl
 export CORNER            = WC
 export ASAP7_USE_VT      = RVT LVT SLVT
@@ -72,6 +73,27 @@ export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
 export HOLD_SLACK_MARGIN        = 10
 export SETUP_SLACK_MARGIN       = 0
+
+# Wire estimates
+# The platform estimates clock wires at 51 ohm/um, an M2 wire. The trees run on M4 to M7.
+export LAYER_PARASITICS_FILE = $(FEC_ROOT)/flow/common/rc.tcl
+
+# Clock tree
+# Port budgets follow the built tree, so repair runs in POST_CTS_TCL after the SDC is read again, and after the
+# axi_clk balancing delay is in.
+export MIN_CLK_ROUTING_LAYER  = M4
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_FLOW_SDC           = $(TOP_FLOW_DIR)/flow.sdc
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FEC_ROOT)/flow/common/connect.tcl
+export POST_DETAIL_ROUTE_TCL = $(FEC_ROOT)/flow/common/connect.tcl
+
+# GDS
+# The tiles come in from their own flow's GDS.
+export ADDITIONAL_GDS = $(FEC_ROOT)/build/fec_tile/results/asap7/fec_tile/base/6_final.gds
 
 # Power analysis
 # The platform gives M8 and M9 no resistance, which stops any drop analysis (PSM-0021).

@@ -33,7 +33,7 @@ TOP_OPENROAD = cd $(TOP_ROOT) && env FEC_ROOT=$(TOP_ROOT) TOP_RESULTS=$(TOP_RESU
 
 # Stage inputs
 TOP_RTL_FILES   = $(wildcard $(TOP_ROOT)/rtl/cells/*.sv) $(wildcard $(TOP_ROOT)/rtl/top/*.sv)
-TOP_SDC_FILES   = $(TOP_ROOT)/constraints/fec_top/func.sdc
+TOP_SDC_FILES   = $(TOP_ROOT)/constraints/fec_top/func.sdc $(TOP_FLOW)/flow.sdc
 TOP_SYNTH_IN    = $(TOP_RTL_FILES) $(TOP_SDC_FILES) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_keep.tcl \
 	$(TOP_FLOW)/synth_report.tcl $(TOP_TILE_VIEWS)
 TOP_FLOOR_IN    = $(TOP_STAMPS)/synth $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,plan.tcl bumps.tcl pins.tcl \
@@ -89,7 +89,7 @@ top-place: top-floorplan
 TOP_GRT_LOG = $(TOP_LOGS)/grt_check.log
 
 top-grt: top-place
-	$(call top_stage,grt,$(TOP_STAMPS)/place $(TOP_FLOW)/grt_check.tcl,\
+	$(call top_stage,grt,$(TOP_STAMPS)/place $(TOP_FLOW)/grt_check.tcl $(TOP_FLOW)/pre_global_route.tcl,\
 		$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/grt_check.tcl RUN_LOG_NAME_STEM=grt_check && \
 		grep -A14 "Final congestion report" $(TOP_GRT_LOG) > $(TOP_REPORTS)/grt_overflow.txt && \
 		grep "Total overflow\|GRT-0101\|GRT-0096" $(TOP_GRT_LOG) >> $(TOP_REPORTS)/grt_overflow.txt; \
@@ -148,5 +148,32 @@ top-image: top-place
 	mkdir -p $(TOP_ROOT)/runs/img
 	magick $(TOP_WORK)/fec_top_place_full.png -resize 25% -colors 64 -define png:compression-level=9 \
 		$(TOP_ROOT)/runs/img/fec_top_place.png
+
+# Clock trees, the axi_clk balancing delay and timing repair
+TOP_CTS_IN = $(TOP_STAMPS)/place $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/cts_report.tcl $(TOP_SDC_FILES) $(TOP_ROOT)/flow/common/rc.tcl
+
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_CTS_IN),$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts && \
+		$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/cts_report.tcl RUN_LOG_NAME_STEM=cts_report,$(TOP_RESULTS)/4_cts.odb)
+
+# Routing, on eight threads
+TOP_ROUTE_CPUS    ?= 0,8-14
+TOP_ROUTE_THREADS ?= 8
+TOP_ORFS_ROUTE = taskset -c $(TOP_ROUTE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FEC_ROOT=$(TOP_ROOT) \
+	TILE_ABSTRACT=$(TILE_ABSTRACT) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_ROUTE_IN = $(TOP_STAMPS)/cts $(TOP_FLOW)/pre_global_route.tcl $(TOP_ROOT)/flow/common/connect.tcl
+
+top-route: top-cts
+	$(call top_stage,route,$(TOP_ROUTE_IN),$(TOP_ORFS) clean_route && $(TOP_ORFS_ROUTE) do-route,\
+		$(TOP_RESULTS)/5_route.odb)
+
+# Fill, final reports and the GDS with the tiles' own
+TOP_TILE_GDS = $(TOP_ROOT)/build/fec_tile/results/asap7/fec_tile/base/6_final.gds
+TOP_FINAL_IN = $(TOP_STAMPS)/route $(TOP_TILE_GDS) $(TOP_FLOW)/layer_rc.tcl
+
+top-final: top-route
+	$(call top_stage,final,$(TOP_FINAL_IN),$(TOP_ORFS) clean_finish && $(TOP_ORFS_ROUTE) do-finish do-gds,\
+		$(TOP_RESULTS)/6_final.gds)
 
 top-all: top-place top-grt top-upf top-fec-off-check top-check-floorplan top-image
