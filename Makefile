@@ -6,9 +6,13 @@ PYTHON    ?= python3
 STAGE     := $(CURDIR)/flow/common/stage.sh
 TOOL_VERSIONS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys -V 2>/dev/null)
 
-.PHONY: ci ci-flow
+.PHONY: ci ci-flow signoff
 ci:
 	bash scripts/ci.sh
+
+# Both levels from a clean checkout to GDS, sign-off and the project's own checks (hours)
+signoff:
+	bash scripts/signoff.sh
 
 ci-flow: tile-gp-check
 

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Every level to GDS, sign-off at both levels, then the project's own checks on the final netlists
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/release
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/release/$name.log
+    local start=$SECONDS
+    echo "start $name"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Only SIGNOFF PASS counts. OPEN, with every miss on the pending list, still fails the step.
+signoff_pass() {
+    local output
+    output=$(signoff run "$@" 2>&1)
+    echo "$output"
+    echo "$output" | tail -n 1 | grep -q "^SIGNOFF PASS"
+}
+
+# Layout of both levels, the tile first
+step tile-layout make --no-print-directory tile-final
+step tile-views make --no-print-directory tile-abstract TILE_ABSTRACT_FROM=final
+step top-layout make --no-print-directory top-final
+
+# Sign-off, the tile first, since the top reads the tile's verdict
+step signoff-tile signoff_pass signoff/fec_tile.toml -j 8
+step signoff-top signoff_pass signoff/fec_top.toml -j 8
+
+# Own checks on the final netlists and databases
+tile_netlist=build/signoff/fec_tile/layout/final.v
+top_netlist=build/signoff/fec_top/layout/final.v
+step scan-shift-tile tests/scan_shift/run.sh fec_tile "$tile_netlist"
+step scan-shift-top tests/scan_shift/run.sh fec_top "$top_netlist"
+step power-cycle tests/power_cycle/run.sh "$top_netlist"
+step reset-x tests/reset_x/run.sh "$top_netlist"
+step clamps python3 scripts/check_clamps.py "$top_netlist"
+step slvt-tile python3 scripts/check_slvt.py "$tile_netlist"
+step slvt-top python3 scripts/check_slvt.py "$top_netlist"
+step floorplan-tile "$PYTHON_EXE" scripts/check_floorplan.py fec_tile --work build/fec_tile \
+    --db build/fec_tile/results/asap7/fec_tile/base/6_final.odb
+step floorplan-top "$PYTHON_EXE" scripts/check_floorplan.py fec_top --work build/fec_top \
+    --db build/fec_top/results/asap7/fec_top/base/6_final.odb
+step flat-timing tclsh scripts/flat_timing.tcl
+step axi-skew tclsh scripts/axi_skew.tcl
+step ir-maps "$PYTHON_EXE" scripts/ir_maps.py
+
+echo "signoff: $passed passed, $failed failed"
+if [ "$failed" -gt 0 ]; then
+    echo "signoff: failed steps: ${failures[*]}"
+    exit 1
+fi
