@@ -4,9 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/release
-passed=0
-failed=0
-failures=()
+results=build/release/steps.txt
+: >"$results"
 
 step() {
     local name=$1
@@ -15,11 +14,10 @@ step() {
     local start=$SECONDS
     echo "start $name"
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "PASS $name" >>"$results"
         echo "PASS $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "FAIL $name" >>"$results"
         echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
         tail -n 15 "$log" | sed 's/^/    /'
     fi
@@ -36,10 +34,13 @@ signoff_pass() {
 # Layout of both levels, the tile first
 step tile-layout make --no-print-directory tile-final
 step tile-views make --no-print-directory tile-abstract TILE_ABSTRACT_FROM=final
-step top-layout make --no-print-directory top-final
 
-# Sign-off, the tile first, since the top reads the tile's verdict
-step signoff-tile signoff_pass signoff/fec_tile.toml -j 8
+# The tile's sign-off runs beside the top's layout, on CPUs that the top's flow leaves free until it routes
+# (its routing takes 0 and 8 to 14). The top's sign-off reads the tile's verdict, so it comes after both.
+step signoff-tile taskset -c 1-7 bash -c "$(declare -f signoff_pass); signoff_pass signoff/fec_tile.toml -j 6" &
+tile_signoff=$!
+step top-layout make --no-print-directory top-final
+wait "$tile_signoff"
 step signoff-top signoff_pass signoff/fec_top.toml -j 8
 
 # Own checks on the final netlists and databases
@@ -60,8 +61,10 @@ step flat-timing tclsh scripts/flat_timing.tcl
 step axi-skew tclsh scripts/axi_skew.tcl
 step ir-maps "$PYTHON_EXE" scripts/ir_maps.py
 
+passed=$(grep -c "^PASS" "$results")
+failed=$(grep -c "^FAIL" "$results")
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
-    echo "signoff: failed steps: ${failures[*]}"
+    echo "signoff: failed steps: $(grep "^FAIL" "$results" | cut -d' ' -f2 | tr '\n' ' ')"
     exit 1
 fi
