@@ -53,53 +53,80 @@ proc crossing_gap {} {
 
 # axi_clk balancing delay
 # OpenROAD builds each tree on its own, and the small AXI tree comes out far earlier than the core tree, whose
-# registers wait for the tiles' own insertion delay. Stages after the axi_clk mux bring the AXI side of the
-# crossings to the mean arrival of the core side at both corners. A chain of BUFx2 alone is twice as fast at
-# FF as at SS, while the core tree, with its long wires, is only 1.6 times as fast, so the delay is a mix of
-# BUFx2 stages at the mux and BUFx24 stages that each drive a 150 um wire. One stage of each is measured, and
-# the counts come from the gaps at both corners.
+# registers wait for the tiles' own insertion delay. A chain after the axi_clk mux brings the AXI side of the
+# crossings to the mean arrival of the core side. Its stages are BUFx24 cells that each drive a long wire,
+# placed in turn at the mux and a reach away from it, since a plain buffer chain is twice as fast at FF as at
+# SS while the core tree, with its long wires, is only 1.6 times as fast. One stage is measured to give the
+# count, and the reach is then tuned until the SS and FF gaps add up to zero, which evens out the two
+# corners' misses.
 set core_pins [crossing_pins core_clk]
 set axi_pins [crossing_pins axi_clk]
-set mux_output [[[ord::get_db_block] findInst u_axi_clk_mux.u_mux] findITerm Y]
-set mux_location [[$mux_output getInst] getLocation]
+set block [ord::get_db_block]
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+set mux_output [[$block findInst u_axi_clk_mux.u_mux] findITerm Y]
+lassign [[$mux_output getInst] getLocation] mux_x mux_y
+set core_area [$block getCoreArea]
+set direction [expr { $mux_x + 300 * $microns < [$core_area xMax] ? 1 : -1 }]
 set balance_stages {}
-proc add_stages {count cell {reach 0.0}} {
-  set x [expr { [lindex $::mux_location 0] / 1000.0 }]
-  set y [expr { [lindex $::mux_location 1] / 1000.0 }]
-  for { set index 0 } { $index < $count } { incr index } {
-    set stage [llength $::balance_stages]
-    set offset [expr { $stage % 2 ? 0.0 : $reach }]
-    insert_buffer -buffer_cell $cell -net [get_nets [[$::mux_output getNet] getName]] \
-      -location [list [expr { $x + $offset }] $y] -buffer_name axi_clk_balance$stage \
-      -net_name axi_clk_balance_net$stage
-    lappend ::balance_stages axi_clk_balance$stage
+
+# The newest stage sits next to the mux, so the stages are placed again by their order in the chain.
+proc place_stages {reach} {
+  set far [expr { $::mux_x + $::direction * int($reach * $::microns) }]
+  set index 0
+  foreach name [lreverse $::balance_stages] {
+    set instance [$::block findInst $name]
+    $instance setLocation [expr { $index % 2 ? $far : $::mux_x }] $::mux_y
+    $instance setPlacementStatus PLACED
+    incr index
   }
   estimate_parasitics -placement
 }
 
-proc gap_difference {before after} {
-  return [dict map {corner gap} $before { expr { $gap - [dict get $after $corner] } }]
+proc add_stage {reach} {
+  set stage [llength $::balance_stages]
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -net [get_nets [[$::mux_output getNet] getName]] \
+    -location [list [expr { $::mux_x / double($::microns) }] [expr { $::mux_y / double($::microns) }]] \
+    -buffer_name axi_clk_balance$stage -net_name axi_clk_balance_net$stage
+  lappend ::balance_stages axi_clk_balance$stage
+  place_stages $reach
 }
 
+proc gap_sum {gaps} {
+  return [expr { [dict get $gaps slow] + [dict get $gaps fast] }]
+}
+
+set reach 150.0
 set gaps [crossing_gap]
 if { [dict get $gaps slow] > 20.0 } {
-  add_stages 1 BUFx24_ASAP7_75t_R 150.0
-  set after_wire [crossing_gap]
-  set wire_stage [gap_difference $gaps $after_wire]
-  add_stages 1 BUFx2_ASAP7_75t_R
-  set after_buffer [crossing_gap]
-  set buffer_stage [gap_difference $after_wire $after_buffer]
-
-  # Counts of each stage for the remaining gaps at SS and FF (Cramer's rule)
-  lassign [list [dict get $buffer_stage slow] [dict get $wire_stage slow] [dict get $after_buffer slow]] a b e
-  lassign [list [dict get $buffer_stage fast] [dict get $wire_stage fast] [dict get $after_buffer fast]] c d f
-  set determinant [expr { $a * $d - $b * $c }]
-  set buffers [expr { max(0, int(round(($e * $d - $b * $f) / $determinant))) }]
-  set wires [expr { max(0, int(round(($a * $f - $e * $c) / $determinant))) }]
-  utl::info FLW 703 "axi_clk balance: $buffers more BUFx2 stages and $wires more wire stages"
-  add_stages $wires BUFx24_ASAP7_75t_R 150.0
-  add_stages $buffers BUFx2_ASAP7_75t_R
+  set before [gap_sum $gaps]
+  add_stage $reach
   set gaps [crossing_gap]
+  set stage_delay [expr { $before - [gap_sum $gaps] }]
+  set count [expr { max(1, int(round($before / $stage_delay))) }]
+  utl::info FLW 703 "axi_clk balance: one stage gives [format %.1f $stage_delay] ps at SS and FF together,\
+    $count stages in all"
+  while { [llength $balance_stages] < $count } {
+    add_stage $reach
+  }
+  set gaps [crossing_gap]
+
+  # Reach by the secant method, from a slope that the measured stage gives
+  set slope [expr { -$count * $stage_delay / $reach }]
+  set last_reach $reach
+  set last_sum [gap_sum $gaps]
+  set reach [expr { min(300.0, max(20.0, $reach - $last_sum / $slope)) }]
+  for { set step 0 } { $step < 6 && abs($last_sum) > 4.0 } { incr step } {
+    place_stages $reach
+    set gaps [crossing_gap]
+    set sum [gap_sum $gaps]
+    utl::info FLW 704 "axi_clk balance: reach [format %.1f $reach] um, SS and FF gaps add up to [format %.1f $sum] ps"
+    if { abs($sum - $last_sum) > 0.5 } {
+      set slope [expr { ($sum - $last_sum) / ($reach - $last_reach) }]
+    }
+    set last_reach $reach
+    set last_sum $sum
+    set reach [expr { min(300.0, max(20.0, $reach - $sum / $slope)) }]
+  }
 }
 utl::info FLW 702 "axi_clk balancing delay: [llength $balance_stages] stages"
 
