@@ -2646,8 +2646,10 @@ module fec_top_tb;
 
   // Scan capture with the tiles idle after a tile reset. The stream registers then load the tile outputs on every
   // scan_clk edge, and valid and poison must read 0. The model does not follow scan_clk, so the stream is left out
-  // of its check, and the caller takes it back once the stream agrees with the model again.
-  task automatic scan_capture(input string when);
+  // of its check, and the caller takes it back once the stream agrees with the model again. rx_data must hold from
+  // the first edge, because no tile data register loads once the tile reset has cleared the valid bits. With
+  // data_known, every beat that the tiles decoded has left, so it must also equal the stream's last beat.
+  task automatic scan_capture(input string when, input bit data_known);
     logic [3711:0] held_data = rx_data;
 
     traffic_mode = TRAFFIC_IDLE;
@@ -2665,7 +2667,13 @@ module fec_top_tb;
       if (rx_valid !== 1'b0 || rx_poison !== 16'h0 || pwr_fec_en !== 1'b1)
         report($sformatf("scan capture %0d %s: rx_valid %b, rx_poison %h, pwr_fec_en %b", edge_count, when, rx_valid,
                          rx_poison, pwr_fec_en));
-      if (rx_data !== held_data) report($sformatf("scan capture %0d %s: rx_data changed", edge_count, when));
+      if (edge_count == 1 && !data_known) held_data = rx_data;
+      for (int c = 0; c < CODEWORDS; c++) begin
+        if (rx_data[232*c +: 232] !== held_data[232*c +: 232]) begin
+          report($sformatf("scan capture %0d %s: rx_data codeword %0d changed", edge_count, when, c));
+          break;
+        end
+      end
     end
 
     do core_step(); while (cycle % 2 != 1);
@@ -2676,8 +2684,7 @@ module fec_top_tb;
   task automatic test_capture();
     // power-good fault with the pipeline full, so that the tile reset meets valid bits in flight
     power_up();
-    phy_data = Code::make_beat(0, -1);
-    traffic_fixed_data = 1;
+    traffic_errors = 0;
     traffic_mode = TRAFFIC_FULL;
     core_step(20);
     force_low_hold = 1;
@@ -2687,23 +2694,26 @@ module fec_top_tb;
     force_low_hold = 0;
     core_step(40);
 
-    scan_capture("after the fault");
+    // Every beat differs, so a tile whose valid bits outlived the reset loads new data on a capture edge. The
+    // tiles decoded beats that never left, so the stream's last beat is not what they hold.
+    scan_capture("after the fault", 0);
 
-    // The beats were clean and all carried the same data, so the stream agrees with the model again at once.
-    stream_unchecked = 0;
-    traffic_fixed_data = 0;
-    core_step(10);
-
-    // poisoned beats, then a power cycle with the tile idle at its reset and at the release
+    // the stream follows the model again once a beat has left
     power_up();
     traffic_mode = TRAFFIC_QUEUE;
+    queue_random_beats(2, 0);
+    wait_queue();
+    core_step(LATENCY + 2);
+    stream_unchecked = 0;
+
+    // poisoned beats, then a power cycle with the tile idle at its reset and at the release
     queue_random_beats(4, 2);
     queue_gap(3);
     wait_queue();
     drain();
     power_down();
     power_up();
-    scan_capture("after the power cycle");
+    scan_capture("after the power cycle", 1);
 
     // the stream follows the model again once a beat has left
     traffic_mode = TRAFFIC_QUEUE;
