@@ -60,6 +60,9 @@ export TILE_FLOW_SDC     = $(TILE_FLOW)/flow.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
+# Routed slews came out 7% above the global-route estimate (0.343 ns on the scan enable's 87 loads, against
+# Liberty's 0.32), so repair keeps a margin.
+export SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL  = $(TILE_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/connect.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/connect.tcl
