@@ -54,11 +54,14 @@ proc crossing_gap {} {
 # axi_clk balancing delay
 # OpenROAD builds each tree on its own, and the small AXI tree comes out far earlier than the core tree, whose
 # registers wait for the tiles' own insertion delay. A chain after the axi_clk mux brings the AXI side of the
-# crossings to the mean arrival of the core side. Its stages are BUFx24 cells that each drive a long wire,
-# placed in turn at the mux and a reach away from it, since a plain buffer chain is twice as fast at FF as at
-# SS while the core tree, with its long wires, is only 1.6 times as fast. One stage is measured to give the
-# count, and the reach is then tuned until the SS and FF gaps add up to zero, which evens out the two
-# corners' misses.
+# crossings to the mean arrival of the core side at SS and at FF. The core tree is 1.6 times as slow at SS as
+# at FF, while a BUFx2 chain is 2.0 times and a BUFx24 that drives a long wire about 1.3 times, since the
+# extraction rules give one RC corner. So the chain mixes the two: BUFx2 stages at the mux, ahead of the
+# tree's root, and BUFx24 stages placed in turn at the mux and a reach away from it. One stage of each is
+# measured, the counts solve the gaps at both corners, and the reach then takes up the rounding until the SS
+# and FF gaps add up to zero, which evens out the two corners' misses.
+# ORFS sources this file inside a proc, so the names that the procs share are global.
+global core_pins axi_pins block microns mux_output mux_x mux_y direction balance_stages wire_stages cell_stages
 set core_pins [crossing_pins core_clk]
 set axi_pins [crossing_pins axi_clk]
 set block [ord::get_db_block]
@@ -68,12 +71,50 @@ lassign [[$mux_output getInst] getLocation] mux_x mux_y
 set core_area [$block getCoreArea]
 set direction [expr { $mux_x + 300 * $microns < [$core_area xMax] ? 1 : -1 }]
 set balance_stages {}
+set wire_stages {}
+set cell_stages {}
 
-# The newest stage sits next to the mux, so the stages are placed again by their order in the chain.
+# New stage on the net of a driver pin. insert_buffer may number the name that it is given, so the stage is
+# found as the driver's only load.
+proc insert_stage {cell driver} {
+  set name axi_clk_balance[llength $::balance_stages]
+  insert_buffer -buffer_cell $cell -net [get_nets [[$driver getNet] getName]] \
+    -location [list [expr { $::mux_x / double($::microns) }] [expr { $::mux_y / double($::microns) }]] \
+    -buffer_name $name -net_name ${name}_net
+  set loads {}
+  foreach term [[$driver getNet] getITerms] {
+    if { ![$term isOutputSignal] } {
+      lappend loads [[$term getInst] getName]
+    }
+  }
+  if { [llength $loads] != 1 } {
+    utl::error FLW 705 "a balancing stage's driver has [llength $loads] loads, not one"
+  }
+  lappend ::balance_stages [lindex $loads 0]
+  return [lindex $loads 0]
+}
+
+# BUFx2 stages sit at the mux and drive the tree's root, and each new one goes in ahead of the others.
+proc add_cell_stage {} {
+  set driver $::mux_output
+  if { [llength $::cell_stages] } {
+    set input [[[$::block findInst [lindex $::cell_stages end]] findITerm A] getNet]
+    foreach term [$input getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver $term
+      }
+    }
+  }
+  lappend ::cell_stages [insert_stage BUFx2_ASAP7_75t_R $driver]
+  estimate_parasitics -placement
+}
+
+# BUFx24 stages go in next to the mux, so they are placed again by their order in the chain, the first at
+# the mux.
 proc place_stages {reach} {
   set far [expr { $::mux_x + $::direction * int($reach * $::microns) }]
   set index 0
-  foreach name [lreverse $::balance_stages] {
+  foreach name [lreverse $::wire_stages] {
     set instance [$::block findInst $name]
     $instance setLocation [expr { $index % 2 ? $far : $::mux_x }] $::mux_y
     $instance setPlacementStatus PLACED
@@ -82,12 +123,8 @@ proc place_stages {reach} {
   estimate_parasitics -placement
 }
 
-proc add_stage {reach} {
-  set stage [llength $::balance_stages]
-  insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -net [get_nets [[$::mux_output getNet] getName]] \
-    -location [list [expr { $::mux_x / double($::microns) }] [expr { $::mux_y / double($::microns) }]] \
-    -buffer_name axi_clk_balance$stage -net_name axi_clk_balance_net$stage
-  lappend ::balance_stages axi_clk_balance$stage
+proc add_wire_stage {reach} {
+  lappend ::wire_stages [insert_stage BUFx24_ASAP7_75t_R $::mux_output]
   place_stages $reach
 }
 
@@ -95,23 +132,51 @@ proc gap_sum {gaps} {
   return [expr { [dict get $gaps slow] + [dict get $gaps fast] }]
 }
 
+proc gap_difference {before after} {
+  return [dict map {corner gap} $before { expr { $gap - [dict get $after $corner] } }]
+}
+
 set reach 150.0
 set gaps [crossing_gap]
 if { [dict get $gaps slow] > 20.0 } {
-  set before [gap_sum $gaps]
-  add_stage $reach
+  set start $gaps
+
+  # One BUFx2 stage, then two BUFx24 stages, since the one next to the mux drives no long wire
+  add_cell_stage
+  set after_cell [crossing_gap]
+  set cell [gap_difference $start $after_cell]
+  add_wire_stage $reach
+  add_wire_stage $reach
   set gaps [crossing_gap]
-  set stage_delay [expr { $before - [gap_sum $gaps] }]
-  set count [expr { max(1, int(round($before / $stage_delay))) }]
-  utl::info FLW 703 "axi_clk balance: one stage gives [format %.1f $stage_delay] ps at SS and FF together,\
-    $count stages in all"
-  while { [llength $balance_stages] < $count } {
-    add_stage $reach
+  set wire [dict map {corner delay} [gap_difference $after_cell $gaps] { expr { $delay / 2.0 } }]
+
+  # Counts of each stage for the gaps at SS and FF (Cramer's rule)
+  lassign [list [dict get $cell slow] [dict get $wire slow] [dict get $start slow]] cell_slow wire_slow gap_slow
+  lassign [list [dict get $cell fast] [dict get $wire fast] [dict get $start fast]] cell_fast wire_fast gap_fast
+  set determinant [expr { $wire_slow * $cell_fast - $cell_slow * $wire_fast }]
+  if { abs($determinant) < 1.0 } {
+    utl::error FLW 707 "axi_clk balance: the two kinds of stage scale alike at SS and FF"
+  }
+  set wires [expr { ($gap_slow * $cell_fast - $cell_slow * $gap_fast) / $determinant }]
+  set cells [expr { ($wire_slow * $gap_fast - $gap_slow * $wire_fast) / $determinant }]
+  set wire_count [expr { max(2, int(round($wires))) }]
+  set cell_count [expr { max(1, int(round($cells))) }]
+  utl::info FLW 703 [format "axi_clk balance: a BUFx2 stage gives %.1f ps at SS and %.1f at FF, a BUFx24 stage\
+    %.1f and %.1f, so %.2f and %.2f of them, %d and %d" $cell_slow $cell_fast $wire_slow $wire_fast $cells $wires \
+    $cell_count $wire_count]
+  if { $wire_count > 12 || $cell_count > 40 } {
+    utl::error FLW 706 "axi_clk balance asks for $cell_count BUFx2 and $wire_count BUFx24 stages"
+  }
+  while { [llength $cell_stages] < $cell_count } {
+    add_cell_stage
+  }
+  while { [llength $wire_stages] < $wire_count } {
+    add_wire_stage $reach
   }
   set gaps [crossing_gap]
 
   # Reach by the secant method, from a slope that the measured stage gives
-  set slope [expr { -$count * $stage_delay / $reach }]
+  set slope [expr { -$wire_count * ($wire_slow + $wire_fast) / $reach }]
   set last_reach $reach
   set last_sum [gap_sum $gaps]
   set reach [expr { min(300.0, max(20.0, $reach - $last_sum / $slope)) }]
@@ -128,7 +193,7 @@ if { [dict get $gaps slow] > 20.0 } {
     set reach [expr { min(300.0, max(20.0, $reach - $sum / $slope)) }]
   }
 }
-utl::info FLW 702 "axi_clk balancing delay: [llength $balance_stages] stages"
+utl::info FLW 702 "axi_clk balancing delay: [llength $cell_stages] BUFx2 and [llength $wire_stages] BUFx24 stages"
 
 # The port delays count from a reference register on each tree, so they move with the balancing delay.
 
