@@ -202,8 +202,12 @@ utl::info FLW 702 "axi_clk balancing delay: [llength $cell_stages] BUFx2 and [ll
 # may use them, although the platform's *xp* pattern bars them everywhere else.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# Setup repair is bounded. The clock gates of the beat, stream and counter registers sit up to 220 ps ahead
+# of their registers on the built tree, so their enables miss by up to 430 ps, which no resizing mends, and
+# repair with no bound ran on them for over ten minutes with no gain. Hold repair runs in full.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup -max_iterations 300
+repair_timing_helper -hold
 
 detailed_placement
 global_connect
