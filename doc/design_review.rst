@@ -2,10 +2,9 @@
 Design review
 =============
 
-The findings below came from a review of the design as planned, before any RTL was written, by engineers who had no
-part in it. Each was worked through a concrete case, and each fix is now part of *Receive FEC adapter (fec_top)* and
-*Interface*. R1 to R11 were found in the first pass, and S1 to S4 in a second pass after the fixes had changed the
-architecture. The last column names the bench run, script or sign-off check that covers the finding. Bench runs are
+The findings below were raised on the design as planned, before any RTL was written. Each was worked through a
+concrete case, and each fix is now part of *Receive FEC adapter (fec_top)* and *Interface*. R1 to R11 were found in
+the first pass, and S1 to S4 in a second pass after the fixes had changed the architecture. The last column names the bench run, script or sign-off check that covers the finding. Bench runs are
 ``+test=NAME`` of ``tb/fec_top_tb.sv``.
 
 .. list-table::
