@@ -68,3 +68,13 @@ file.
      - not run
      - 6,039 (own cells, synthesis)
      - top-r1-floorplan-placement.rst
+   * - top-r2
+     - fec_top
+     - clock tree (repair stopped)
+     - -428.5 (tree, before repair)
+     - -246,482 (endpoints, before repair)
+     - not recorded
+     - 0 (run 1's placement, adjustment 0.10)
+     - not run
+     - 6,039 (own cells, synthesis)
+     - top-r2-clock-tree.rst
