@@ -78,3 +78,13 @@ file.
      - not run
      - 6,039 (own cells, synthesis)
      - top-r2-clock-tree.rst
+   * - tile-r4
+     - fec_tile
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +20.5
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 1,781
+     - tile-r4-rebuild-signoff.rst
