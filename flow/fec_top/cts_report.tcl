@@ -2,6 +2,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+
+# The written SDC has lost the arrival helpers, so the flow's own is read again.
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -17,7 +21,7 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     }
   }
 }
-foreach tile [get_cells u_tile*] {
+foreach tile [get_cells -filter "ref_name == fec_tile" *] {
   set pin [get_pins [get_full_name $tile]/clk]
   dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
     dict for {corner time} $corners {
@@ -34,7 +38,7 @@ dict for {group values} $arrivals {
 
 # Slack, worst paths
 foreach {corner delay} {slow max fast min slow min} {
-  set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
+  set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
   set slack [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : "none" }]
   puts $report "$corner $delay: worst slack $slack ps"
 }
