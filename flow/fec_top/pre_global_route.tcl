@@ -2,3 +2,13 @@
 # south band and on M6 over the tiles. Straight runs with few vias need little of the platform's 25% reserve,
 # and the tile routed clean with 10%. The placer reads the same setting, so it changes only here.
 set_global_routing_layer_adjustment M2-M7 0.10
+
+# Setup repair at global route is bounded as it is after the tree (post_cts.tcl), since the clock-gate enable
+# misses cannot be mended by sizing. Hold repair runs in full.
+if { [info commands ::repair_timing_setup_and_hold] == "" } {
+  rename ::repair_timing_helper ::repair_timing_setup_and_hold
+  proc ::repair_timing_helper { args } {
+    repair_timing_setup_and_hold -setup -max_iterations 300 {*}$args
+    repair_timing_setup_and_hold -hold {*}$args
+  }
+}
