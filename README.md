@@ -10,8 +10,8 @@ over AXI4-Lite.
 
 ![fec_tile after routing](runs/img/fec_tile_final.png)
 
-**The design is not signed off.** No level has a SIGNOFF PASS yet. The open items stand in `signoff/pending`, each
-with its figure, and the runs are recorded in `runs/`.
+**The design is not signed off.** `fec_tile` has a SIGNOFF PASS (run tile-r4); `fec_top` does not. The open items
+stand in `signoff/pending`, each with its figure, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -20,25 +20,25 @@ with its figure, and the runs are recorded in `runs/`.
 | core clock | 1.125 GHz (888.889 ps) | tile: setup +11.7 ps at SS, hold +9.2 ps at FF, extracted; top: placed only, -92.7 ps at SS | tile-r3, top-r1 |
 | latency, module beat to stream | at most 8 cycles, fixed | 6 (`FIGURE latency_cycles`) | bench `+test=sustained` |
 | stream payload rate, beats on 8 of 9 cycles | at least 3,711 Gb/s | 3,711.9995 Gb/s (3712 as sign-off rounds it) | bench `+test=sustained` |
-| tile size | estimate 21,000 instances | 9,216 cells at first synthesis, 10,830 placed and routed (`LANES` = 2) | tile-r1, tile-r3 |
+| tile size | estimate 21,000 instances | 9,216 cells at first synthesis, 10,864 placed and routed (`LANES` = 2) | tile-r1, tile-r4 |
 | top's own size | estimate 15,500 instances | 46,206 cells at synthesis (12,000 of them INVx1 behind QN-only flops) | top-r1 |
 | tile outline and starting utilization | 1:2, 54% | 40.014 x 80.028 um, 53.6% | tile-r1 |
 | channels between tiles | at most 10 um | 9.954 um | top-r1 |
 | SLVT share | at most 25% per level | tile 0% (LVT 15.7%); top 0.46% placed | tile-r1, top-r1 |
-| static IR drop, tile share | 0.3% | 0.184% (1.29 mV) | tile-r3 |
+| static IR drop, tile share | 0.3% | 0.157% (1.1 mV, VSS) | tile-r4 |
 | static IR drop, top share | 2.1% on VDD and VDD_FEC | not run (top not routed) | |
-| tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | tile-r3 |
+| tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | tile-r4 |
 | top routing and GDS | routed in all three modes | not reached | |
 | clamps on every tile output | exit criterion 2 | 3,880 outputs clamped in the synthesized top (`scripts/check_clamps.py`); final netlist not yet made | CI step `clamps` |
 | power cycle with tile outputs unknown | exit criterion 3 | passes on a synthesized top netlist; final netlist not yet made | `tests/power_cycle` |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20; tile 5 of 15 in the control draw (open) | CI, tile-r3 |
-| coverage | 90% of lines and branches | top 99.3% of lines, 99.1% of branches; tile passes | tile-r3 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI, tile-r4 |
+| coverage | 90% of lines and branches | top 99.3% of lines, 99.1% of branches; tile 100% of both | tile-r4 |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface (ports, CSRs and every collision), design review table, integration notes |
+| `doc/` | specification, interface (ports, CSRs and every collision), verification, design review table, integration notes |
 | `model/` | Python reference model with its self-test, and the generator of `tests/cases/codewords.hex` |
 | `rtl/cells`, `rtl/tile`, `rtl/top` | SystemVerilog, one module per file; kit cells only behind the wrappers in `rtl/cells` |
 | `tb/` | the self-checking top-level testbench (twelve runs) |
@@ -68,9 +68,16 @@ at both levels, the tile flow through global placement with its stage checks and
 
 The flow, stage by stage (each stage saves its database and runs again only when the content of its inputs changes):
 
-    make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
-    make top-synth top-floorplan top-place
+    make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final
+    make tile-abstract TILE_ABSTRACT_FROM=final
+    make top-synth top-floorplan top-place top-cts top-route top-final
     signoff run signoff/fec_tile.toml
     signoff run signoff/fec_top.toml
+
+The tile abstract comes from the placed tile unless `TILE_ABSTRACT_FROM=final` is given, so that CI can place the top
+without routing the tile. Both levels from a clean checkout to GDS, sign-off at both levels and the project's own
+checks on the final netlists (`scripts/signoff.sh`, several hours):
+
+    make signoff
 
 `build/` may be a link to a folder that survives between checkouts.
