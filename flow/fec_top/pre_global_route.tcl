@@ -3,12 +3,13 @@
 # and the tile routed clean with 10%. The placer reads the same setting, so it changes only here.
 set_global_routing_layer_adjustment M2-M7 0.10
 
-# Setup repair at global route is bounded as it is after the tree (post_cts.tcl), since the clock-gate enable
-# misses cannot be mended by sizing. Hold repair runs in full.
+# Repair at global route is bounded. Setup is bounded as after the tree (post_cts.tcl), since the clock-gate
+# enable misses cannot be mended by sizing. Hold repair stalled at -145 ps on the AXI handshake registers after
+# about 400 rounds and went on for 800 more with no gain, so it stops at 600.
 if { [info commands ::repair_timing_setup_and_hold] == "" } {
   rename ::repair_timing_helper ::repair_timing_setup_and_hold
   proc ::repair_timing_helper { args } {
     repair_timing_setup_and_hold -setup -max_iterations 300 {*}$args
-    repair_timing_setup_and_hold -hold {*}$args
+    repair_timing_setup_and_hold -hold -max_iterations 600 {*}$args
   }
 }
