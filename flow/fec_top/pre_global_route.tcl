@@ -4,12 +4,12 @@
 set_global_routing_layer_adjustment M2-M7 0.10
 
 # Repair at global route is bounded. Setup is bounded as after the tree (post_cts.tcl), since the clock-gate
-# enable misses cannot be mended by sizing. Hold repair stalled at -145 ps on the AXI handshake registers after
-# about 400 rounds and went on for 800 more with no gain, so it stops at 600.
+# enable misses cannot be mended by sizing. Hold was repaired after the tree. Here it stalled at -145 ps on the
+# AXI handshake registers after about 400 rounds and went on for over 1,000 more with no gain (-max_iterations
+# does not bound it), so it is left out.
 if { [info commands ::repair_timing_setup_and_hold] == "" } {
   rename ::repair_timing_helper ::repair_timing_setup_and_hold
   proc ::repair_timing_helper { args } {
     repair_timing_setup_and_hold -setup -max_iterations 300 {*}$args
-    repair_timing_setup_and_hold -hold -max_iterations 600 {*}$args
   }
 }
