@@ -17,18 +17,18 @@ stand in `signoff/pending`, each with its figure, and the runs are recorded in `
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.889 ps) | tile: setup +11.7 ps at SS, hold +9.2 ps at FF, extracted; top: placed only, -92.7 ps at SS | tile-r3, top-r1 |
+| core clock | 1.125 GHz (888.889 ps) | tile: setup +20.5 ps at SS, hold +11.2 ps at FF, extracted; top after the tree and repair: setup -339.6 ps at SS, hold -125.8 ps at FF, placement parasitics (clock-gate enables, open) | tile-r4, top-r3 |
 | latency, module beat to stream | at most 8 cycles, fixed | 6 (`FIGURE latency_cycles`) | bench `+test=sustained` |
 | stream payload rate, beats on 8 of 9 cycles | at least 3,711 Gb/s | 3,711.9995 Gb/s (3712 as sign-off rounds it) | bench `+test=sustained` |
 | tile size | estimate 21,000 instances | 9,216 cells at first synthesis, 10,864 placed and routed (`LANES` = 2) | tile-r1, tile-r4 |
-| top's own size | estimate 15,500 instances | 46,206 cells at synthesis (12,000 of them INVx1 behind QN-only flops) | top-r1 |
+| top's own size | estimate 15,500 instances | 46,206 cells at synthesis (12,000 of them INVx1 behind QN-only flops), 57,089 placed | top-r1, top-r3 |
 | tile outline and starting utilization | 1:2, 54% | 40.014 x 80.028 um, 53.6% | tile-r1 |
 | channels between tiles | at most 10 um | 9.954 um | top-r1 |
-| SLVT share | at most 25% per level | tile 0% (LVT 15.7%); top 0.46% placed | tile-r1, top-r1 |
+| SLVT share | at most 25% per level | tile 0% of 10,864 routed instances; top 0.51% placed | tile-r4, top-r3 |
 | static IR drop, tile share | 0.3% | 0.157% (1.1 mV, VSS) | tile-r4 |
 | static IR drop, top share | 2.1% on VDD and VDD_FEC | not run (top not routed) | |
 | tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | tile-r4 |
-| top routing and GDS | routed in all three modes | not reached | |
+| top routing and GDS | routed in all three modes | global route with no overflow (1,382,031 um); detailed route not finished | top-r3 |
 | clamps on every tile output | exit criterion 2 | 3,880 outputs clamped in the synthesized top (`scripts/check_clamps.py`); final netlist not yet made | CI step `clamps` |
 | power cycle with tile outputs unknown | exit criterion 3 | passes on a synthesized top netlist; final netlist not yet made | `tests/power_cycle` |
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI, tile-r4 |
