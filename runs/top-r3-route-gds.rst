@@ -1,0 +1,107 @@
+fec_top run 3: clock trees, routing and GDS on the signed-off tile
+=================================================================
+
+The top was built again from synthesis on the views of the signed-off tile of run tile-r4 (``make top-final``, four
+threads up to the tree and eight for routing). Placement came out better than in run 2, and the setup repair after
+the tree and at global route is now bounded (``flow/fec_top/post_cts.tcl``, ``flow/fec_top/pre_global_route.tcl``)
+because of the clock-gate enable misses described in run 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placement (ideal clocks)
+     - after the tree and repair
+     - global route, after repair
+   * - setup WNS at SS
+     - -7.1 ps
+     - -339.6 ps
+     - -352.4 ps
+   * - setup TNS at SS (endpoints)
+     - -23.2 ps
+     - -52,417 ps
+     - -148,585 ps
+   * - failing setup endpoints
+     - 
+     - 1,881
+     - 3,969
+   * - hold WNS at FF
+     - -144.6 ps (before repair)
+     - -125.8 ps
+     - not repaired
+   * - top to tile inputs, tile outputs to top
+     - +53.3 ps, +2.8 ps
+     - 
+     - 
+
+Clock trees
+-----------
+
+``flow/fec_top/cts_report.tcl`` on the tree after repair (placement parasitics, midway between early and late):
+
+::
+
+    slow core_clk           10389 pins  min   664.8  mean   730.6  max   895.7 ps
+    fast core_clk           10389 pins  min   412.6  mean   439.6  max   536.1 ps
+    slow axi_clk               45 pins  min   959.2  mean   959.6  max   960.2 ps
+    fast axi_clk               45 pins  min   604.1  mean   604.7  max   605.8 ps
+    slow tile_clk_pins          8 pins  min   475.9  mean   498.9  max   510.1 ps
+    fast tile_clk_pins          8 pins  min   305.1  mean   315.9  max   325.7 ps
+
+The tile pins lead the mean of the top's registers by 232 ps at SS and 124 ps at FF, against the tile's own insertion
+delay of 221 and 130 ps. The axi_clk arrivals include the 75 ps mean of its source latency window. The spread of
+231 ps at SS over the core registers is the tree builder's, and it is the largest single cause of the register
+misses below. The axi_clk chain came out as 7 BUFx2 and 4 BUFx24 stages:
+
+::
+
+    [INFO FLW-0703] axi_clk balance: a BUFx2 stage gives 26.0 ps at SS and 11.2 at FF, a BUFx24 stage 99.1 and
+                    68.7, so 6.61 and 4.40 of them, 7 and 4
+    [INFO FLW-0701] axi_clk balance, 11 stages: core_clk later by slow 11.4 ps, fast -11.1 ps
+    [INFO FLW-0704] axi_clk balance: reach 163.4 um, SS and FF gaps add up to 0.3 ps
+
+Repair
+------
+
+The hold repair after the tree left -125.8 ps at FF on the AXI inputs. The axi_clk source latency window of 0 to
+150 ps counts against hold on every AXI input path, and the HB4xp67 delay cells that repair used for it are three to five
+times as slow at SS as at FF (96 to 170 ps against 34 to 36 ps in these paths), so that the same paths then failed
+setup at SS
+(``axi_awvalid`` to ``u_axi.request_address[2]``, -174.7 ps). At global route the hold repair stalled at -145 ps on
+``u_axi.write_ready`` after about 400 rounds and ran over 1,000 more with no gain, and ``-max_iterations`` does not
+bound it, so it was left out of that stage. The setup repair there, bounded to 300 rounds, took 297 s.
+
+Global route
+------------
+
+With the 0.10 adjustment the global route had no overflow in 3 minutes:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M4             3744615        424807           11.34%             0 /  0 /  0
+    M6             3235321        224742            6.95%             0 /  0 /  0
+    Total         23385325       2175690            9.30%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1382031 um
+
+This confirms the L outline with H = 200 um for routing.
+
+Own checks on the tree's netlist
+--------------------------------
+
+With no final netlist yet, the project's checks ran on the netlist that ``tests/scan_shift/write_netlist.tcl`` wrote
+from ``4_cts.odb`` (after the tree, the balancing chain and repair), with the tiles as RTL or as the netlist of run
+tile-r4:
+
+::
+
+    check_clamps: tile outputs: 3880 expected, 0 not clamped; 3864 data clamps and 16 scan_out clamps reached
+    check_clamps: PASS
+    check_slvt: PASS (SLVT 3.01% of 65161 instances, limit 25%)
+    10434 always-on flops probed at the end, 0 unknown
+    beats sent 540, checked at the output 239, of them sent while on 213
+    POWER_CYCLE PASS (build/scan_sta/fec_top_4_cts.v)
+    RESET_X PASS both
+
+These are not the sign-off of the final netlist, which the pending list still asks for. The pictures of this run are
+``runs/img/fec_top_place.png`` (placed) and ``runs/img/fec_top_cts.png`` (after the tree).
