@@ -88,3 +88,13 @@ file.
      - 0
      - 1,781
      - tile-r4-rebuild-signoff.rst
+   * - top-r3
+     - fec_top
+     - detailed route (not finished)
+     - -352.4 (global route)
+     - -148,585 (endpoints, global route)
+     - -125.8 (tree, placement parasitics)
+     - 0
+     - not finished
+     - 6,039 (own cells, synthesis)
+     - top-r3-route-gds.rst

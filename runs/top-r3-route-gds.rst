@@ -105,3 +105,18 @@ tile-r4:
 
 These are not the sign-off of the final netlist, which the pending list still asks for. The pictures of this run are
 ``runs/img/fec_top_place.png`` (placed) and ``runs/img/fec_top_cts.png`` (after the tree).
+
+Next
+----
+
+The routed top will not meet timing until the clock gates get their enables in time. The changes this run points to,
+in order of their share of the misses:
+
+* Clock the tile clock-gate enable register from the tiles' branch of the tree, or give the tile gates an enable
+  that is launched that early.
+* Form the stream clock-gate enables a cycle ahead from registered valids, rather than through the eight valid clamps
+  in the same cycle.
+* Split each beat clock gate into smaller groups, so that its tree is shallower, and build the OR of ``phy_valid``
+  near the gates.
+* Balance the core tree's groups after the tree builder, which leaves 231 ps of spread at SS.
+* Fix AXI hold with BUFx2 chains rather than HB cells, whose SS delay takes the setup margin.
