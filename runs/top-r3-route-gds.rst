@@ -112,8 +112,11 @@ Next
 The routed top will not meet timing until the clock gates get their enables in time. The changes this run points to,
 in order of their share of the misses:
 
-* Clock the tile clock-gate enable register from the tiles' branch of the tree, or give the tile gates an enable
-  that is launched that early.
+* Clock the tile clock-gate enable register from the tiles' branch of the tree. A trial on this run's tree
+  database, with ``u_seq.tile_clk_en`` moved by hand onto the net that clocks ``u_tile_clk_gate0``, took the gate
+  enables of tiles 0, 3 and 7 from -36, -140 and -238 ps to +229, +88 and -29 ps at SS, and the register's own input
+  from +274 to -10 ps (hold +46 ps at FF). One copy of the register beside each tile gate, each on its own tile's
+  branch, would leave none of them short. The trial was not kept.
 * Form the stream clock-gate enables a cycle ahead from registered valids, rather than through the eight valid clamps
   in the same cycle.
 * Split each beat clock gate into smaller groups, so that its tree is shallower, and build the OR of ``phy_valid``
