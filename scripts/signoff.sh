@@ -35,8 +35,8 @@ signoff_pass() {
 step tile-layout make --no-print-directory tile-final
 step tile-views make --no-print-directory tile-abstract TILE_ABSTRACT_FROM=final
 
-# The tile's sign-off runs beside the top's layout, on CPUs that the top's flow leaves free until it routes
-# (its routing takes 0 and 8 to 14). The top's sign-off reads the tile's verdict, so it comes after both.
+# The tile's sign-off runs beside the top's layout, on CPUs 1 to 7, which the top's flow leaves free
+# (it routes on 0 and 8 to 14). The top's sign-off reads the tile's verdict, so it comes after both.
 step signoff-tile taskset -c 1-7 bash -c "$(declare -f signoff_pass); signoff_pass signoff/fec_tile.toml -j 6" &
 tile_signoff=$!
 step top-layout make --no-print-directory top-final
