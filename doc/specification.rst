@@ -240,8 +240,9 @@ gate enables.
 
 OpenROAD builds one tree per clock and never balances two trees against each other. The core tree spans the whole
 800 um block, while the AXI tree serves only the west region and would arrive several hundred picoseconds earlier.
-The clock tree script therefore inserts a delay between ``u_axi_clk_mux`` and the AXI tree that brings the AXI sinks
-to the mean arrival of the core sinks in the west region. ``scripts/axi_skew.tcl`` measures the skew between the two
+The clock tree script therefore inserts a delay between ``u_axi_clk_mux`` and the AXI tree that brings the AXI
+registers of the crossings to the mean arrival of their core registers, at SS and at FF. It mixes BUFx2 stages with
+BUFx24 stages that drive long wires, because the two scale differently between the corners. ``scripts/axi_skew.tcl`` measures the skew between the two
 clocks at the crossing registers after the tree and fails above 30 ps. The delay sits after the mux so that
 ``scan_clk`` passes it too, which keeps the AXI-to-core paths balanced in scan capture.
 
