@@ -102,6 +102,9 @@ tile-r4:
     beats sent 540, checked at the output 239, of them sent while on 213
     POWER_CYCLE PASS (build/scan_sta/fec_top_4_cts.v)
     RESET_X PASS both
+    scan_shift: 27 chains, 26866 flops, longest 1039, shifting 1103 bits, seed 1
+    scan_shift: the capture changed 9284 flops; every chain length matches its file
+    SCAN_SHIFT PASS (fec_top, build/scan_sta/fec_top_4_cts.v)
 
 These are not the sign-off of the final netlist, which the pending list still asks for. The pictures of this run are
 ``runs/img/fec_top_place.png`` (placed) and ``runs/img/fec_top_cts.png`` (after the tree).
