@@ -630,8 +630,9 @@ def trace_forward(connectivity, net, start, offences, clamps, seen):
     if not loads and root not in connectivity.ports:
         offences.append(f"{start}: drives nothing, so no clamp")
     for leaf, pin in loads:
-        if is_clamp(leaf, connectivity) and pin == "A":
-            clamps.append(leaf)
+        # Timing repair may swap the AND's inputs, so the tile bit can arrive on either pin.
+        if is_clamp(leaf, connectivity) and pin in ("A", "B"):
+            clamps.append((leaf, pin))
             continue
         cell_type = kit_type(connectivity.cells, leaf.cell)
         sense = cell_type.buffer_sense() if cell_type else None
@@ -795,16 +796,16 @@ def check(path, top, tile, register_pattern):
                 unclamped += 1
                 problems.extend(offences)
             target = scan_clamps if pin.startswith("scan_out") else data_clamps
-            for clamp in clamps:
-                target[clamp.name] = (clamp, start)
+            for clamp, data_pin in clamps:
+                target[clamp.name] = (clamp, start, "B" if data_pin == "A" else "A")
     print(f"tile outputs: {len(tiles) * TILE_OUTPUT_BITS} expected, {unclamped} not clamped; "
           f"{len(data_clamps)} data clamps and {len(scan_clamps)} scan_out clamps reached")
 
     # Pass nets
     cone = Cone(connectivity)
     registers = defaultdict(int)
-    for name, (clamp, start) in sorted(data_clamps.items()):
-        register, problem = describe_pass(cone, design.find(clamp.pins.get("B", "1'bz")), register_pattern)
+    for name, (clamp, start, pass_pin) in sorted(data_clamps.items()):
+        register, problem = describe_pass(cone, design.find(clamp.pins.get(pass_pin, "1'bz")), register_pattern)
         if problem:
             problems.append(f"{start}: clamp {name} is wrong, {problem}")
         elif register:
@@ -816,8 +817,9 @@ def check(path, top, tile, register_pattern):
                    if is_clamp(leaf, connectivity) and leaf.name not in data_clamps and leaf.name not in scan_clamps
                    and reaches_scan_out(connectivity, leaf)]
     scan_good = 0
-    for clamp in list(item[0] for item in scan_clamps.values()) + chain_gates:
-        problem = describe_scan_pass(cone, design.find(clamp.pins.get("B", "1'bz")))
+    scan_passes = [(clamp, pass_pin) for clamp, _, pass_pin in scan_clamps.values()]
+    for clamp, pass_pin in scan_passes + [(gate, "B") for gate in chain_gates]:
+        problem = describe_scan_pass(cone, design.find(clamp.pins.get(pass_pin, "1'bz")))
         if problem:
             problems.append(f"scan_out clamp {clamp.name}: {problem}")
         else:
