@@ -90,11 +90,11 @@ file.
      - tile-r4-rebuild-signoff.rst
    * - top-r3
      - fec_top
-     - detailed route (not finished)
+     - GDS (no sign-off run yet)
      - -352.4 (global route)
      - -148,585 (endpoints, global route)
      - -125.8 (tree, placement parasitics)
      - 0
-     - not finished
+     - 0
      - 6,039 (own cells, synthesis)
      - top-r3-route-gds.rst

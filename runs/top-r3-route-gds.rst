@@ -86,6 +86,36 @@ With the 0.10 adjustment the global route had no overflow in 3 minutes:
 
 This confirms the L outline with H = 200 um for routing.
 
+Detailed routing and GDS
+------------------------
+
+Detailed routing on eight threads converged to no violation, with about 22,000 after the first pass, 3,115 after the
+second and 29, 1 and 1 in the last rounds. The routing stage took 7,164 s and the wire came to 1,255,110 um. The
+finishing stage then stopped in the stock final report, which deletes every obstruction before it writes the final
+DEF::
+
+    [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+The 30 obstructions that OpenROAD makes over the notch of the L-shaped die on every layer are of that kind.
+``flow/fec_top/layer_rc.tcl``, the hook ahead of that report, now keeps them, and the stage then wrote
+``6_final.odb`` and the merged ``6_final.gds`` with the tiles' GDS in 765 s. The flow's own drop analysis (its
+sources, at 0.63 V) read 56.0 mV worst on VDD and nothing on VDD_FEC, whose load sits inside the tiles. That is not
+the sign-off figure, which uses the bump sources and the workload.
+
+Own checks on the final netlist (``6_final.v``)::
+
+    tile outputs: 3880 expected, 0 not clamped; 3864 data clamps and 16 scan_out clamps reached
+    check_clamps: PASS
+    check_slvt: PASS (SLVT 4.36% of 65284 instances, limit 25%)
+    POWER_CYCLE PASS (build/fec_top/results/asap7/fec_top/base/6_final.v)
+    RESET_X PASS (build/fec_top/results/asap7/fec_top/base/6_final.v)
+
+The clamp check first failed on this netlist on one bit, ``u_tile0/out_valid``, which reached its valid clamp on
+pin B: timing repair had swapped the AND's inputs. The check now takes the tile bit on either pin and judges the pass
+on the other, and it still fails its bad inputs (a clamp taken out, unparsed text, no tile). No ``signoff run`` has
+judged this database yet, and the scan shift, flat timing, axi_skew and IR maps have not run on it. The picture of
+the final database is ``runs/img/fec_top_final.png``.
+
 Own checks on the tree's netlist
 --------------------------------
 

@@ -24,13 +24,13 @@ stand in `signoff/pending`, each with its figure, and the runs are recorded in `
 | top's own size | estimate 15,500 instances | 46,206 cells at synthesis (12,000 of them INVx1 behind QN-only flops), 57,089 placed | top-r1, top-r3 |
 | tile outline and starting utilization | 1:2, 54% | 40.014 x 80.028 um, 53.6% | tile-r1 |
 | channels between tiles | at most 10 um | 9.954 um | top-r1 |
-| SLVT share | at most 25% per level | tile 0% of 10,864 routed instances; top 0.51% placed | tile-r4, top-r3 |
+| SLVT share | at most 25% per level | tile 0% of 10,864 routed instances; top 4.36% of 65,284 routed | tile-r4, top-r3 |
 | static IR drop, tile share | 0.3% | 0.157% (1.1 mV, VSS) | tile-r4 |
 | static IR drop, top share | 2.1% on VDD and VDD_FEC | not run (top not routed) | |
 | tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | tile-r4 |
-| top routing and GDS | routed in all three modes | global route with no overflow (1,382,031 um); detailed route not finished | top-r3 |
-| clamps on every tile output | exit criterion 2 | 3,880 outputs clamped in the synthesized top (`scripts/check_clamps.py`); final netlist not yet made | CI step `clamps` |
-| power cycle with tile outputs unknown | exit criterion 3 | passes on a synthesized top netlist; final netlist not yet made | `tests/power_cycle` |
+| top routing and GDS | routed in all three modes | routed with no detailed-route violation (1,255,110 um) and a GDS; not yet judged by sign-off | top-r3 |
+| clamps on every tile output | exit criterion 2 | 3,880 outputs clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r3, CI step `clamps` |
+| power cycle with tile outputs unknown | exit criterion 3 | passes on the routed top's netlist, as does `tests/reset_x` | top-r3 |
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI, tile-r4 |
 | coverage | 90% of lines and branches | top 99.3% of lines, 99.1% of branches; tile 100% of both | tile-r4 |
 
