@@ -112,8 +112,20 @@ Own checks on the final netlist (``6_final.v``)::
 
 The clamp check first failed on this netlist on one bit, ``u_tile0/out_valid``, which reached its valid clamp on
 pin B: timing repair had swapped the AND's inputs. The check now takes the tile bit on either pin and judges the pass
-on the other, and it still fails its bad inputs (a clamp taken out, unparsed text, no tile). No ``signoff run`` has
-judged this database yet, and the scan shift, flat timing, axi_skew and IR maps have not run on it. The picture of
+on the other, and it still fails its bad inputs (a clamp taken out, unparsed text, no tile). A partial sign-off run on this
+database (``signoff run signoff/fec_top.toml --only placement,macros,grid,routing,structure,size``) passed
+placement, macros, grid and size::
+
+    PASS  size         2 of 2 items passed, 23 s
+    OPEN  structure    4 of 6 items passed, 38 s
+            fail constant_output: 11 constant outputs not listed under [[allow]] what = "constant_output": axi_bresp[0], axi_bresp[1], axi_rdata[16], ...
+            fail unread_input: 41 unread inputs not listed under [[allow]] what = "unread_input": axi_araddr[0], axi_araddr[1], axi_arprot[0], ...
+    placement, macros, grid: every item passed but the pending rows, which are now removed
+
+The structure misses are bits that the interface defines as constant or ignored, and they still need their
+``[[allow]]`` entries with reasons. The routing check had not finished when this record was written. No whole
+``signoff run`` has judged this database yet, and the scan shift, flat timing, axi_skew and IR maps have not run on
+it. The picture of
 the final database is ``runs/img/fec_top_final.png``.
 
 Own checks on the tree's netlist
