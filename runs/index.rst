@@ -90,11 +90,11 @@ file.
      - tile-r4-rebuild-signoff.rst
    * - top-r3
      - fec_top
-     - GDS (no sign-off run yet)
-     - -352.4 (global route)
-     - -148,585 (endpoints, global route)
-     - -125.8 (tree, placement parasitics)
+     - GDS, whole sign-off run (SIGNOFF FAIL)
+     - -340.3 (sign-off)
+     - -79,770 (sign-off)
+     - -153.8 (sign-off)
      - 0
-     - 0
-     - 6,039 (own cells, synthesis)
-     - top-r3-route-gds.rst
+     - 0 (router), 26 sign-off markers
+     - 9,286 (sign-off)
+     - top-r3-route-gds.rst, top-r3-signoff.rst

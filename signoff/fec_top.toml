@@ -40,6 +40,11 @@ scheme = "synchroniser"
 from = ["pwr_fec_good"]
 reason = "power-good of the VDD_FEC regulator, asynchronous"
 
+[[crossing]]
+scheme = "static"
+from = ["u_tile*.out_lane[0]"]
+reason = "bit 0 of the first codeword's lane number is tied to 0 inside the tile, so its view has no timing arc for the pin, which never changes"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

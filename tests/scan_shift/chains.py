@@ -137,18 +137,25 @@ def check_cover(level, module, chains):
 
 
 def clamps_of(module):
-    """[(instance, pass pin)] of every fec_clamp. The pass pin is the one whose net other clamps share, because
-    the resizer may swap the AND gate's inputs; where neither or both are shared, it is B as in the wrapper."""
+    """[(instance, pass pin)] of every fec_clamp. The resizer may swap the AND gate's inputs, so the pass pin is the
+    one that no tile output drives. Where both or neither are tile outputs, it is the one whose net other clamps
+    share, and else B as in the wrapper."""
     clamps = [(name, pins) for name, (cell, pins) in module.instances.items()
               if name.endswith(".u_and") and cell.startswith("AND2")]
+    tile_nets = {net for cell, pins in module.instances.values() if cell == "fec_tile"
+                 for pin, net in pins.items() if pin.startswith(("out_", "scan_out"))}
     users = {}
     for _, pins in clamps:
         for pin in ("A", "B"):
             users[pins.get(pin)] = users.get(pins.get(pin), 0) + 1
     found = []
     for name, pins in clamps:
+        passing = [pin for pin in ("A", "B") if pins.get(pin) not in tile_nets]
         shared = [pin for pin in ("A", "B") if users[pins.get(pin)] > 1]
-        found.append((name, shared[0] if len(shared) == 1 else "B"))
+        if len(passing) == 1:
+            found.append((name, passing[0]))
+        else:
+            found.append((name, shared[0] if len(shared) == 1 else "B"))
     return sorted(found)
 
 
@@ -259,8 +266,9 @@ def main():
     # Netlists with the flops' masters renamed to their wrappers, nothing else changed
     flop_master = re.compile(r"^(\s*)(" + "|".join(re.escape(cell) for cell in flop_cells) + r")(\s+)", re.M)
     copies = []
-    for path in netlist_files:
-        copy = output / (Path(path).stem + "_shift.v")
+    # Both levels' sign-off netlists are called final.v, so each copy is numbered
+    for index, path in enumerate(netlist_files):
+        copy = output / f"{index}_{Path(path).stem}_shift.v"
         text = Path(path).read_text()
         renamed = flop_master.sub(lambda match: match.group(1) + match.group(2) + "_shift" + match.group(3), text)
         copy.write_text(f"// {header}: flop masters renamed to their *_shift wrappers\n" + renamed)
