@@ -167,8 +167,12 @@ fixed, with no stall and no backpressure. Edge k below is the rising edge of ``c
      - stage B, the 128 counters
      - cycle n+7
 
-At edge 1 each module register loads ``phy_valid[m] ? phy_data[m] : 0`` whenever any ``phy_valid`` bit is set,
-through one clock gate per module, and holds otherwise. The register ``tile_in_valid`` takes ``(|phy_valid) &
+At edge 1 the 512 registers of module m load ``phy_data[m]`` through the module's own clock gate, whose enable is
+``phy_valid[m]``, and hold otherwise. A valid flag per module takes ``phy_valid[m]`` whenever any ``phy_valid`` bit
+is set and is reset to 0. The module's output is its registers ANDed with that flag, so a silent module gives zero
+bytes and never stale or unknown ones. The enable comes from the module's own pin, because a gate enabled by the OR
+of all eight bits would wait for a wire across the tile row while the gate itself runs ahead of its registers on
+the clock tree. The register ``tile_in_valid`` takes ``(|phy_valid) &
 accept``, where ``accept`` is a register of the sequencer. The mismatch bit takes ``(|phy_valid) & ~(&phy_valid)``
 and the drop pulse ``(|phy_valid) & ~accept``. The mismatch bit then passes four more registers so that it meets the
 tile outputs at edge 6.
@@ -179,8 +183,11 @@ the decision, because the decision was estimated to miss the cycle at SS once th
 
 At edge 6 each tile output passes its clamp, whose pass input is ``~clamp | scan_mode`` with ``clamp`` the
 sequencer's register. ``rx_valid`` takes the AND of the eight clamped ``out_valid`` bits. ``rx_data`` and
-``rx_poison`` load through a clock gate only when that AND is 1, with ``rx_poison[c]`` set from the clamped
-``out_poison`` bit or the delayed mismatch bit. All stream registers reset to 0.
+``rx_poison`` load through a clock gate per tile, enabled by that tile's clamped ``out_valid``, with
+``rx_poison[c]`` set from the clamped ``out_poison`` bit or the delayed mismatch bit. The eight clamped
+``out_valid`` bits are always equal, because every tile takes each beat in the same cycle through identical valid
+and clamp register copies, so the stream registers load exactly when ``rx_valid`` is set. All stream registers
+reset to 0.
 
 The lane counters take two stages because one counter, with four lane compares, a popcount and a 16-bit saturating
 add fed from tiles hundreds of micrometres away, does not fit one cycle. Stage A registers a hit count (0 to 4) for
@@ -233,8 +240,11 @@ Clock structure
                u_axi_clk_mux --> balancing delay --> AXI tree --> u_axi registers, irq register
     scan_clk --+
 
-Both muxes select ``scan_clk`` while ``scan_mode`` is 1. Each tile clock gate is enabled by the sequencer's
-``tile_clk_en`` register and opened by ``scan_mode``. The clock gates inside the top's units take ``test_enable =
+Both muxes select ``scan_clk`` while ``scan_mode`` is 1. Each tile clock gate is enabled by its own pair of sequencer registers
+(``clock_relay_copy[t]`` and then ``clock_enable_copy[t]``, both placed beside the gate) and opened by ``scan_mode``.
+After the tree is built, the layout clocks the second register of each pair from the net that clocks its gate, on
+the tiles' early branch, so that the enable leaves on the gate's own edge. The first register takes the long wire
+from the sequencer on the main tree. The clock gates inside the top's units take ``test_enable =
 scan_mode``. Those inside the tile take ``test_enable = scan_en``, and a tile capture cycle then still exercises the
 gate enables.
 
@@ -338,7 +348,9 @@ Power sequencer
 
 ``u_seq`` runs on ``core_clk``. Its parameters are SETTLE = 4, DEBOUNCE = 16, TILE_RESET = 8, CLEAR = 8 and DRAIN =
 8 cycles. Its outputs are registers that change on the same edge as the state, and they hold for the cycles that the
-state lasts.
+state lasts. The tile clock enable is the exception. It passes two more registers on its way to the tile clock
+gates (see Clock structure), so the tile clock starts two cycles into UP_RESET. Its decode already drops at DOWN_STOP, so
+the tile clock still stops exactly as DOWN_WAIT begins.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +386,7 @@ state lasts.
      - 1
      - set
      - asserted
-     - on
+     - on from the third cycle
      - 0
      - to UP_CLEAR after TILE_RESET cycles
    * - 3

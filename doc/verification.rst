@@ -67,38 +67,47 @@ was run for them.
    * - mutant
      - change
      - outcome
-   * - 26
-     - ``u_seq.clamp_copy[7].held`` resets to 0 rather than 1 (``fec_power_seq``)
-     - seen at no port, see below
    * - 29
      - the clock gate of lane counter 86 enabled in every cycle (``fec_lane_counters``, ``hits != 3'd0`` stuck at 1)
      - seen at no port, see below
-   * - 103
+   * - 104
      - the clock gate of lane counter 20 enabled in every cycle (``fec_lane_counters``, ``!rst_n`` stuck at 1)
      - seen at no port, see below
-   * - 107
-     - the tile reset never clears ``stage_valid`` in ``u_tile1`` (``fec_tile``)
-     - caught by ``+test=capture``: ``scan capture 2 after the fault: rx_data codeword 2 changed``
+
+The draw above is that of the RTL with two tile clock enable registers per tile. Earlier draws had two more
+survivors. On the RTL with a single enable register, mutant 26 (below) survived, and mutant 107 survived until the
+``capture`` run caught it. On the RTL with one enable register per tile and no relay, mutant 22 (below) survived.
 
 With mutant 107 the tile reset in DOWN_STOP does not clear the valid bits of tile 1, so the bits of the beats in
 flight are still set when the tile clock stops. They move on during capture, and the data registers of tile 1 load
 those beats. In functional operation the mutant cannot be seen. Every power-up runs the tile clock for TILE_RESET
-+ CLEAR = 16 cycles with ``in_valid`` low before the clamps open, which flushes the four valid bits anyway.
++ CLEAR - 2 = 14 cycles with ``in_valid`` low before the clamps open, which flushes the four valid bits anyway.
 
-Clamp copy 7 reset open (26)
-----------------------------
+Tile 6 clocked in UP_WAIT (earlier draw, 22)
+--------------------------------------------
+
+The mutant starts the clock of tile 6 as soon as the sequencer leaves OFF, DEBOUNCE or more cycles before the other
+tiles. In UP_WAIT the tile reset is asserted and the clamps are set, so nothing that tile 6 does in those cycles
+reaches a port, and its registers are reset again in UP_RESET. The only cost is the clock power of one tile while
+the regulator ramps. The bench sees the ports alone and cannot tell, so it stays a survivor.
+
+Clamp copy 7 reset open (earlier draw, 26)
+------------------------------------------
 
 While the core reset is held, the clamps of tile 7 pass its outputs instead of driving 0. The only loads of the
 clamped outputs are the stream registers and stage A of the lane counters. They take their reset from copies of
 the same reset register as the sequencer, so they load 0 on the same edges. On the first edge after the reset the
-other seven clamps are still set. The AND of the clamped ``out_valid`` bits is thus 0, and neither the stream nor
-the hit counts load. The copy is set again on that same edge, because the sequencer leaves reset in DOWN_WAIT. In
-scan mode the clamps pass whatever the register holds, and the tile ``scan_out`` clamps do not use it. Note that
+other seven clamps are still set. The AND of the clamped ``out_valid`` bits is thus 0, so ``rx_valid`` stays low
+and the hit counts do not load. The copy is set again on that same edge, because the sequencer leaves reset in
+DOWN_WAIT. Since the stream clock gates open on each tile's own clamped valid bit, the mutant can now be seen in one
+case. If tile 7 still shows ``out_valid`` on the first edge after the core reset, its stream registers load its
+outputs while ``rx_valid`` stays 0, and ``rx_data`` no longer holds. The bench never resets the core while a beat
+is at the tile outputs, so it would not catch this mutant either. In scan mode the clamps pass whatever the register holds, and the tile ``scan_out`` clamps do not use it. Note that
 the fault is a real one on silicon. A core reset drops ``pwr_fec_en``, and if VDD_FEC then goes down, the clamp
 gates of tile 7 see floating inputs while the rail is off. Only a look at the clamp register itself can catch it,
 which the bench may not do, and ``scripts/check_clamps.py`` only checks the netlist's structure.
 
-Lane counter clock gate always on (29 and 103)
+Lane counter clock gate always on (29 and 104)
 ----------------------------------------------
 
 Both mutants tie the enable of one counter's clock gate to 1, so the 16-bit counter is clocked in every cycle.

@@ -83,6 +83,7 @@ export LAYER_PARASITICS_FILE = $(FEC_ROOT)/flow/common/rc.tcl
 # axi_clk balancing delay is in.
 export MIN_CLK_ROUTING_LAYER  = M4
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_FLOW_SDC           = $(TOP_FLOW_DIR)/flow.sdc
 

@@ -1,6 +1,33 @@
 # axi_clk balancing delay, port budgets from the built tree, then setup and hold repair
 
 set ::clock_tree_built 1
+
+# Tile clock enable registers
+# The tile clock gates sit on the early branch that reaches the tiles ahead of the top's registers by the tiles'
+# own insertion delay. The last register of each tile's enable, placed beside the gate before the tree was built,
+# moves onto the clock net of its own gate, so that it launches the enable on the gate's own edge.
+set design_block [ord::get_db_block]
+for { set tile 0 } { $tile < 8 } { incr tile } {
+  set gate [$design_block findInst u_tile_clk_gate$tile.u_icg]
+  set gate_clock [[$gate findITerm CLK] getNet]
+  # The database keeps the brackets of these names escaped.
+  set prefix "u_seq.clock_enable_copy\[$tile\].held"
+  set copies {}
+  foreach instance [$design_block getInsts] {
+    if { [string first $prefix [string map {\\ {}} [$instance getName]]] == 0 } {
+      lappend copies $instance
+    }
+  }
+  if { [llength $copies] != 1 } {
+    utl::error FLW 708 "tile $tile has [llength $copies] clock enable registers, not one"
+  }
+  set copy [lindex $copies 0]
+  set copy_clock [$copy findITerm CLK]
+  $copy_clock disconnect
+  $copy_clock connect $gate_clock
+  utl::info FLW 709 "[$copy getName] clocked from [$gate_clock getName]"
+}
+
 source $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 
@@ -196,6 +223,14 @@ if { [dict get $gaps slow] > 20.0 } {
 utl::info FLW 702 "axi_clk balancing delay: [llength $cell_stages] BUFx2 and [llength $wire_stages] BUFx24 stages"
 
 # The port delays count from a reference register on each tree, so they move with the balancing delay.
+
+# Test nets
+# func.sdc holds scan_mode and scan_in at 0, and repair leaves a net under case analysis alone, so the scan_mode
+# net to every clock gate and clamp (about 1,300 pins) and the scan_in nets came out unbuffered. They are
+# repaired with the case analysis lifted.
+unset_case_analysis [get_ports {scan_mode scan_in[*]}]
+repair_design
+set_case_analysis 0 [get_ports {scan_mode scan_in[*]}]
 
 # Hold repair at the PHY inputs needs about 45 ps a path at FF (-min 0 against the mean arrival, with the 5%
 # derate on both clock paths). The HB delay cells give three BUFx2 delays at half their area, so hold repair

@@ -1,9 +1,10 @@
 // Beat input registers and valid check
 //
-// A beat loads into the module registers when any phy_valid bit is set, with the bytes of every silent module
-// loaded as zero so that no stale or unknown byte reaches a decoder. Each module has its own clock gate, placed
-// with its 512 registers. The beat is passed to the tiles only while the sequencer accepts, and two flags record
-// a dropped beat and a phy_valid disagreement, the latter also delayed to line up with the tile outputs.
+// A beat loads into the registers of each module whose phy_valid bit is set, through that module's own clock
+// gate. A valid flag per module, loaded on every beat, masks the outputs of a silent module to zero, so that no
+// stale or unknown byte reaches a decoder. The beat is passed to the tiles only while the sequencer accepts, and
+// two flags record a dropped beat and a phy_valid disagreement, the latter also delayed to line up with the tile
+// outputs.
 module fec_beat_in #(
     parameter int MISMATCH_DELAY = 4
 ) (
@@ -28,22 +29,33 @@ module fec_beat_in #(
     assign all_valid = &phy_valid;
 
     // Module registers
+    // The gate opens on the module's own valid bit, whose pin sits beside it. A gate enabled by the OR of all
+    // eight bits would wait for a wire across the tile row, and the gate runs ahead of its registers on the tree.
     for (genvar m = 0; m < 8; m++) begin : module_slice
         logic         gated_clk;
         logic [511:0] slice_data;
+        logic         slice_valid;
 
         fec_clock_gate u_clock_gate (
             .clk         (clk),
-            .enable      (any_valid),
+            .enable      (phy_valid[m]),
             .test_enable (scan_mode),
             .gated_clk   (gated_clk)
         );
 
         always_ff @(posedge gated_clk) begin
-            slice_data <= phy_data[512*m +: 512] & {512{phy_valid[m]}};
+            slice_data <= phy_data[512*m +: 512];
         end
 
-        assign module_data[512*m +: 512] = slice_data;
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                slice_valid <= 1'b0;
+            end else if (any_valid) begin
+                slice_valid <= phy_valid[m];
+            end
+        end
+
+        assign module_data[512*m +: 512] = slice_data & {512{slice_valid}};
     end
 
     // Tile valid

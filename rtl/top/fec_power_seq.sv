@@ -13,7 +13,7 @@ module fec_power_seq (
     output logic       pwr_fec_en,
     output logic [7:0] clamp,
     output logic       tile_rst_n,
-    output logic       tile_clk_en,
+    output logic [7:0] tile_clk_en,
     output logic       accept,
     output logic [2:0] state,
     output logic       power_good,
@@ -152,7 +152,6 @@ module fec_power_seq (
             count <= 4'd0;
             pwr_fec_en <= 1'b0;
             tile_rst_n <= 1'b0;
-            tile_clk_en <= 1'b0;
             accept <= 1'b0;
             pg_fault <= 1'b0;
             power_done <= 1'b0;
@@ -161,7 +160,6 @@ module fec_power_seq (
             count <= next_count;
             pwr_fec_en <= (next_state != OFF) && (next_state != DOWN_WAIT);
             tile_rst_n <= (next_state == UP_CLEAR) || (next_state == ON) || (next_state == DOWN_DRAIN);
-            tile_clk_en <= (next_state != OFF) && (next_state != UP_WAIT) && (next_state != DOWN_WAIT);
             accept <= next_state == ON;
             pg_fault <= fault;
             power_done <= (next_state != state) && ((next_state == ON) || (next_state == OFF));
@@ -184,6 +182,52 @@ module fec_power_seq (
         end
 
         assign clamp[t] = held;
+    end
+
+    // Tile clock enable
+    // The enable reaches each tile clock gate through two registers of its own, both placed beside the gate. The
+    // first is clocked by the main tree and takes the long wire from the sequencer. The second is clocked from the
+    // gate's own early branch, which runs ahead of the main tree by the tile's insertion delay. The decode leaves
+    // out DOWN_STOP, so the two-cycle delay still closes the gates exactly as DOWN_WAIT begins. On power-up the
+    // tile clock starts on the third cycle of UP_RESET.
+    logic       clock_on;
+    logic [7:0] clock_relay;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            clock_on <= 1'b0;
+        end else begin
+            clock_on <= (next_state == UP_RESET) || (next_state == UP_CLEAR) || (next_state == ON) ||
+                        (next_state == DOWN_DRAIN);
+        end
+    end
+
+    for (genvar t = 0; t < 8; t++) begin : clock_relay_copy
+        logic held;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                held <= 1'b0;
+            end else begin
+                held <= clock_on;
+            end
+        end
+
+        assign clock_relay[t] = held;
+    end
+
+    for (genvar t = 0; t < 8; t++) begin : clock_enable_copy
+        logic held;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                held <= 1'b0;
+            end else begin
+                held <= clock_relay[t];
+            end
+        end
+
+        assign tile_clk_en[t] = held;
     end
 
 endmodule

@@ -3,6 +3,9 @@
 // The stream registers take a beat when every clamped tile out_valid is set, and the delayed phy_valid mismatch
 // poisons all sixteen codewords of that beat. Data and poison sit behind one clock gate per tile so that each
 // group can be placed above its tile. Every stream register resets to 0, so the gates also open during reset.
+// Each gate opens on its own tile's valid. The eight valid bits are always equal, since every tile takes each
+// beat in the same cycle through identical copies of the valid and clamp registers, so this loads exactly when
+// rx_valid is set, and the gate enable no longer waits for the AND across the whole tile row.
 module fec_stream_out (
     input  logic          clk,
     input  logic          rst_n,
@@ -17,10 +20,8 @@ module fec_stream_out (
 );
 
     logic load;
-    logic gate_enable;
 
     assign load = &tile_valid;
-    assign gate_enable = load || !rst_n;
 
     // Valid
     always_ff @(posedge clk) begin
@@ -33,9 +34,12 @@ module fec_stream_out (
 
     // Data and poison, one gate per tile
     for (genvar t = 0; t < 8; t++) begin : tile
+        logic         gate_enable;
         logic         gated_clk;
         logic [463:0] data;
         logic [1:0]   poison;
+
+        assign gate_enable = tile_valid[t] || !rst_n;
 
         fec_clock_gate u_clock_gate (
             .clk         (clk),

@@ -59,7 +59,7 @@ module fec_top (
     logic          seq_pwr_fec_en;
     logic [7:0]    clamp;
     logic          tile_rst_n;
-    logic          tile_clk_en;
+    logic [7:0]    tile_clk_en;
     logic          accept;
     logic [2:0]    seq_state;
     logic          power_good;
@@ -166,56 +166,56 @@ module fec_top (
     // Tile clock gates
     fec_clock_gate u_tile_clk_gate0 (
         .clk         (core_tree_clk),
-        .enable      (tile_clk_en),
+        .enable      (tile_clk_en[0]),
         .test_enable (scan_mode),
         .gated_clk   (tile_clk[0])
     );
 
     fec_clock_gate u_tile_clk_gate1 (
         .clk         (core_tree_clk),
-        .enable      (tile_clk_en),
+        .enable      (tile_clk_en[1]),
         .test_enable (scan_mode),
         .gated_clk   (tile_clk[1])
     );
 
     fec_clock_gate u_tile_clk_gate2 (
         .clk         (core_tree_clk),
-        .enable      (tile_clk_en),
+        .enable      (tile_clk_en[2]),
         .test_enable (scan_mode),
         .gated_clk   (tile_clk[2])
     );
 
     fec_clock_gate u_tile_clk_gate3 (
         .clk         (core_tree_clk),
-        .enable      (tile_clk_en),
+        .enable      (tile_clk_en[3]),
         .test_enable (scan_mode),
         .gated_clk   (tile_clk[3])
     );
 
     fec_clock_gate u_tile_clk_gate4 (
         .clk         (core_tree_clk),
-        .enable      (tile_clk_en),
+        .enable      (tile_clk_en[4]),
         .test_enable (scan_mode),
         .gated_clk   (tile_clk[4])
     );
 
     fec_clock_gate u_tile_clk_gate5 (
         .clk         (core_tree_clk),
-        .enable      (tile_clk_en),
+        .enable      (tile_clk_en[5]),
         .test_enable (scan_mode),
         .gated_clk   (tile_clk[5])
     );
 
     fec_clock_gate u_tile_clk_gate6 (
         .clk         (core_tree_clk),
-        .enable      (tile_clk_en),
+        .enable      (tile_clk_en[6]),
         .test_enable (scan_mode),
         .gated_clk   (tile_clk[6])
     );
 
     fec_clock_gate u_tile_clk_gate7 (
         .clk         (core_tree_clk),
-        .enable      (tile_clk_en),
+        .enable      (tile_clk_en[7]),
         .test_enable (scan_mode),
         .gated_clk   (tile_clk[7])
     );

@@ -1,0 +1,27 @@
+# Tile clock enable registers beside their gates
+
+# Both registers of each tile's enable sit next to the tile's clock gate, so the tree serves them from there
+# and the wire from the sequencer is the only long one. The database keeps the brackets of these names escaped.
+set design_block [ord::get_db_block]
+for { set tile 0 } { $tile < 8 } { incr tile } {
+  set gate [$design_block findInst u_tile_clk_gate$tile.u_icg]
+  lassign [$gate getLocation] gate_x gate_y
+  foreach kind {clock_relay_copy clock_enable_copy} {
+    set prefix "u_seq.$kind\[$tile\].held"
+    set found {}
+    foreach instance [$design_block getInsts] {
+      if { [string first $prefix [string map {\\ {}} [$instance getName]]] == 0 } {
+        lappend found $instance
+      }
+    }
+    if { [llength $found] != 1 } {
+      utl::error FLW 710 "tile $tile has [llength $found] registers named $prefix, not one"
+    }
+    [lindex $found 0] setLocation $gate_x $gate_y
+  }
+}
+detailed_placement
+set violations [check_placement -verbose]
+if { $violations > 0 } {
+  utl::error FLW 711 "$violations placement violations after moving the tile clock enable registers"
+}
