@@ -17,7 +17,7 @@ stand in `signoff/pending`, each with its figure, and the runs are recorded in `
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.889 ps) | tile: setup +20.5 ps at SS, hold +11.2 ps at FF, extracted; top after the tree and repair: setup -339.6 ps at SS, hold -125.8 ps at FF, placement parasitics (clock-gate enables, open) | tile-r4, top-r3 |
+| core clock | 1.125 GHz (888.889 ps) | tile: setup +20.5 ps at SS, hold +11.2 ps at FF, extracted; top: setup -340.3 ps at SS, hold -153.8 ps at FF, extracted (open) | tile-r4, top-r3 |
 | latency, module beat to stream | at most 8 cycles, fixed | 6 (`FIGURE latency_cycles`) | bench `+test=sustained` |
 | stream payload rate, beats on 8 of 9 cycles | at least 3,711 Gb/s | 3,711.9995 Gb/s (3712 as sign-off rounds it) | bench `+test=sustained` |
 | tile size | estimate 21,000 instances | 9,216 cells at first synthesis, 10,864 placed and routed (`LANES` = 2) | tile-r1, tile-r4 |
@@ -26,13 +26,13 @@ stand in `signoff/pending`, each with its figure, and the runs are recorded in `
 | channels between tiles | at most 10 um | 9.954 um | top-r1 |
 | SLVT share | at most 25% per level | tile 0% of 10,864 routed instances; top 4.36% of 65,284 routed | tile-r4, top-r3 |
 | static IR drop, tile share | 0.3% | 0.157% (1.1 mV, VSS) | tile-r4 |
-| static IR drop, top share | 2.1% on VDD and VDD_FEC | not run (top not routed) | |
+| static IR drop, top share | 2.1% on VDD and VDD_FEC | 2.13% on VDD, 2.53% on VDD_FEC, 2.98% on VSS (open) | top-r3 |
 | tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | tile-r4 |
-| top routing and GDS | routed in all three modes | routed with no detailed-route violation (1,255,110 um) and a GDS; not yet judged by sign-off | top-r3 |
+| top routing and GDS | routed in all three modes | routed with no detailed-route violation (1,255,110 um) and a GDS; sign-off routing and traced LVS pass, DRC has 26 markers in the windows drawn (open) | top-r3 |
 | clamps on every tile output | exit criterion 2 | 3,880 outputs clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r3, CI step `clamps` |
 | power cycle with tile outputs unknown | exit criterion 3 | passes on the routed top's netlist, as does `tests/reset_x` | top-r3 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI, tile-r4 |
-| coverage | 90% of lines and branches | top 99.3% of lines, 99.1% of branches; tile 100% of both | tile-r4 |
+| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI, tile-r4 |
+| coverage | 90% of lines and branches | top 99.3% of lines, 99.2% of branches; tile 100% of both | sign-off `--only coverage,mutants`, tile-r4 |
 
 ## Layout of the repository
 
