@@ -98,3 +98,13 @@ file.
      - 0 (router), 26 sign-off markers
      - 9,286 (sign-off)
      - top-r3-route-gds.rst, top-r3-signoff.rst
+   * - top-r4
+     - fec_top
+     - GDS, whole sign-off run
+     - -124.4 (sign-off)
+     - -11,090 (sign-off)
+     - -113.4 (sign-off)
+     - 0
+     - 0 (router), 38 sign-off markers
+     - 9,453 (sign-off)
+     - top-r4-clock-gates.rst

@@ -90,7 +90,7 @@ each tree over its crossing registers::
     AXI_SKEW FAIL (tree skew above 30.0 ps, or no crossing found)
 
 ``scripts/ir_maps.py`` drew the maps of sign-off's ir results, ``runs/img/ir_VDD.png`` and
-``runs/img/ir_VDD_FEC.png``. The worst VDD drop sits among the beat registers and their clock buffers under the
+``runs/img/ir_VDD_FEC.png`` (those files now hold the maps of run top-r4, which look alike). The worst VDD drop sits among the beat registers and their clock buffers under the
 tile row, midway between two bump columns, and the stream registers above the tiles show a second peak::
 
     ir_maps: fec_top VDD: worst static drop 14.89 mV (2.13% of 0.7 V) at (369.68, 26.19) um, mean 2.42 mV

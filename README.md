@@ -17,22 +17,33 @@ stand in `signoff/pending`, each with its figure, and the runs are recorded in `
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.889 ps) | tile: setup +20.5 ps at SS, hold +11.2 ps at FF, extracted; top: setup -340.3 ps at SS, hold -153.8 ps at FF, extracted (open) | tile-r4, top-r3 |
+| core clock | 1.125 GHz (888.889 ps) | tile: setup +20.5 ps at SS, hold +11.2 ps at FF, extracted; top: setup -124.4 ps at SS, hold -113.4 ps at FF, extracted (open) | tile-r4, top-r4 |
 | latency, module beat to stream | at most 8 cycles, fixed | 6 (`FIGURE latency_cycles`) | bench `+test=sustained` |
 | stream payload rate, beats on 8 of 9 cycles | at least 3,711 Gb/s | 3,711.9995 Gb/s (3712 as sign-off rounds it) | bench `+test=sustained` |
 | tile size | estimate 21,000 instances | 9,216 cells at first synthesis, 10,864 placed and routed (`LANES` = 2) | tile-r1, tile-r4 |
-| top's own size | estimate 15,500 instances | 46,206 cells at synthesis (12,000 of them INVx1 behind QN-only flops), 57,089 placed | top-r1, top-r3 |
+| top's own size | estimate 15,500 instances | 42,365 cells at synthesis (about 9,400 of them inverters behind QN-only flops), 64,136 routed instances | top-r4 |
 | tile outline and starting utilization | 1:2, 54% | 40.014 x 80.028 um, 53.6% | tile-r1 |
 | channels between tiles | at most 10 um | 9.954 um | top-r1 |
-| SLVT share | at most 25% per level | tile 0% of 10,864 routed instances; top 4.36% of 65,284 routed | tile-r4, top-r3 |
+| SLVT share | at most 25% per level | tile 0% of 10,864 routed instances; top 3.33% of 64,136 routed | tile-r4, top-r4 |
 | static IR drop, tile share | 0.3% | 0.157% (1.1 mV, VSS) | tile-r4 |
-| static IR drop, top share | 2.1% on VDD and VDD_FEC | 2.13% on VDD, 2.53% on VDD_FEC, 2.98% on VSS (open) | top-r3 |
+| static IR drop, top share | 2.1% on VDD and VDD_FEC | 2.04% on VDD, 2.53% on VDD_FEC, 2.99% on VSS (open) | top-r4 |
 | tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | tile-r4 |
-| top routing and GDS | routed in all three modes | routed with no detailed-route violation (1,255,110 um) and a GDS; sign-off routing and traced LVS pass, DRC has 26 markers in the windows drawn (open) | top-r3 |
-| clamps on every tile output | exit criterion 2 | 3,880 outputs clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r3, CI step `clamps` |
-| power cycle with tile outputs unknown | exit criterion 3 | passes on the routed top's netlist, as does `tests/reset_x` | top-r3 |
+| top routing and GDS | routed in all three modes | routed with no detailed-route violation (1,268,270 um) and a GDS; sign-off routing and traced LVS pass, DRC has 38 markers in the windows drawn (open) | top-r4 |
+| clamps on every tile output | exit criterion 2 | every tile output clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r4, CI step `clamps` |
+| power cycle with tile outputs unknown | exit criterion 3 | fails on the routed top's netlist of run top-r4 (outputs unknown after reset, not yet understood, see `signoff/pending`); passed on run top-r3's; `tests/reset_x` passes on both | top-r3, top-r4 |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI, tile-r4 |
 | coverage | 90% of lines and branches | top 99.3% of lines, 99.2% of branches; tile 100% of both | sign-off `--only coverage,mutants`, tile-r4 |
+
+## Outlines and RTL freeze
+
+RTL freeze is not declared yet. The flat timing of run top-r4 calls for one more RTL change (a copy of each beat
+module's valid flag beside each tile), and the power-cycle test fails on that run's final netlist for a reason not
+yet understood. The outlines are not expected to change:
+
+| level | die outline | die_area_um2 (sign-off) |
+|---|---|---|
+| `fec_tile` | 40.014 x 80.028 um | 3,202.24 |
+| `fec_top` | 800 x 200 um, L-shaped, with a 133.28 x 80 um notch in the south-east corner (149,337.6 um2 inside the L) | 160,000 |
 
 ## Layout of the repository
 
