@@ -101,6 +101,11 @@ grid, macros and the function checks passed. Open:
        M5 to M8 via stacks over the tiles (for example VSS at x = 230.34 to 230.39 um, y = 119.54 to 121.08 um):
        the tiles' macro grid builds full-height stacks, while the top grid limits its own to two rows of cuts.
 
+The ``levels`` check failed too: the tile's own report named the top's RTL files among its inputs, since the
+tile is tested by the top's bench, and they had changed since run tile-r4. The tile's whole sign-off then ran again
+on the present RTL, with the same layout, and passed (``SIGNOFF PASS fec_tile: 27 passed``, its figures within 2%
+of run tile-r4's), so a new run of the top would find a current tile report.
+
 Own checks on the final netlist
 -------------------------------
 

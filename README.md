@@ -10,7 +10,7 @@ over AXI4-Lite.
 
 ![fec_tile after routing](runs/img/fec_tile_final.png)
 
-**The design is not signed off.** `fec_tile` has a SIGNOFF PASS (run tile-r4); `fec_top` does not. The open items
+**The design is not signed off.** `fec_tile` has a SIGNOFF PASS (run tile-r4, and again on the present RTL); `fec_top` does not. The open items
 stand in `signoff/pending`, each with its figure, and the runs are recorded in `runs/`.
 
 ## Targets and results
