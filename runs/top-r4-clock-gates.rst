@@ -114,6 +114,9 @@ Own checks on the final netlist
     check_clamps: PASS
     check_slvt: PASS (SLVT 3.33% of 64136 instances, limit 25%)
     RESET_X PASS (build/fec_top/results/asap7/fec_top/base/6_final.v)
+    scan_shift: 27 chains, 26890 flops, longest 1042, shifting 1106 bits, seed 1
+    scan_shift: the capture changed 8898 flops; every chain length matches its file
+    SCAN_SHIFT PASS (fec_top, build/signoff/fec_top/layout/final.v)
     POWER_CYCLE FAIL: rx_* and axi_* unknown from cycle 24, the first cycle checked after reset
     axi_skew: core_clk to axi_clk at SS: 34 pairs, worst -53.1 ps; axi_clk to core_clk at SS: 32 pairs, worst
     47.8 ps; core_clk to axi_clk at FF: 34 pairs, worst -19.7 ps; axi_clk to core_clk at FF: 32 pairs, worst 15.9 ps
