@@ -58,7 +58,7 @@ the first pass, and S1 to S4 in a second pass after the fixes had changed the ar
        correction on about 0.8% of such beats.
      - medium
      - Silent modules give zeros: each module has a valid flag, reset to 0 and loaded on every beat, that masks
-       its registers' outputs. A mismatch bit travels with the beat, poisons all sixteen codewords, blocks the
+       its registers' outputs (one copy of the flag for each tile's share). A mismatch bit travels with the beat, poisons all sixteen codewords, blocks the
        beat's counter increments, and is counted in ``MISMATCH_COUNT``.
      - ``+test=mismatch`` (every single-module and random pattern, also as the first beat after each reset),
        ``tests/reset_x``

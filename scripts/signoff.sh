@@ -24,9 +24,10 @@ step() {
 }
 
 # Only SIGNOFF PASS counts. OPEN, with every miss on the pending list, still fails the step.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 signoff_pass() {
     local output
-    output=$(signoff run "$@" 2>&1)
+    output=$(signoff run "$@" ${SIGNOFF_ARGS:-} 2>&1)
     echo "$output"
     echo "$output" | tail -n 1 | grep -q "^SIGNOFF PASS"
 }
@@ -41,15 +42,17 @@ step signoff-tile taskset -c 1-7 bash -c "$(declare -f signoff_pass); signoff_pa
 tile_signoff=$!
 step top-layout make --no-print-directory top-final
 wait "$tile_signoff"
-step signoff-top signoff_pass signoff/fec_top.toml -j 8
+step signoff-top signoff_pass signoff/fec_top.toml -j 12
 
-# Own checks on the final netlists and databases
+# Own checks on the final netlists and databases, side by side
 tile_netlist=build/signoff/fec_tile/layout/final.v
 top_netlist=build/signoff/fec_top/layout/final.v
-step scan-shift-tile tests/scan_shift/run.sh fec_tile "$tile_netlist"
-step scan-shift-top tests/scan_shift/run.sh fec_top "$top_netlist"
-step power-cycle tests/power_cycle/run.sh "$top_netlist"
-step reset-x tests/reset_x/run.sh "$top_netlist"
+step scan-shift-tile tests/scan_shift/run.sh fec_tile "$tile_netlist" &
+step scan-shift-top tests/scan_shift/run.sh fec_top "$top_netlist" &
+step power-cycle tests/power_cycle/run.sh "$top_netlist" &
+step reset-x tests/reset_x/run.sh "$top_netlist" &
+step flat-timing tclsh scripts/flat_timing.tcl &
+step axi-skew tclsh scripts/axi_skew.tcl &
 step clamps python3 scripts/check_clamps.py "$top_netlist"
 step slvt-tile python3 scripts/check_slvt.py "$tile_netlist"
 step slvt-top python3 scripts/check_slvt.py "$top_netlist"
@@ -57,9 +60,8 @@ step floorplan-tile "$PYTHON_EXE" scripts/check_floorplan.py fec_tile --work bui
     --db build/fec_tile/results/asap7/fec_tile/base/6_final.odb
 step floorplan-top "$PYTHON_EXE" scripts/check_floorplan.py fec_top --work build/fec_top \
     --db build/fec_top/results/asap7/fec_top/base/6_final.odb
-step flat-timing tclsh scripts/flat_timing.tcl
-step axi-skew tclsh scripts/axi_skew.tcl
 step ir-maps "$PYTHON_EXE" scripts/ir_maps.py
+wait
 
 passed=$(grep -c "^PASS" "$results")
 failed=$(grep -c "^FAIL" "$results")

@@ -73,6 +73,9 @@ export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
 export HOLD_SLACK_MARGIN        = 10
 export SETUP_SLACK_MARGIN       = 0
+# Run top-r4's routed nets reached up to 0.45 ns of slew at SS where repair at global route had left them
+# within 0.32, so repair_design aims 20% under the limit.
+export SLEW_MARGIN              = 20
 
 # Wire estimates
 # The platform estimates clock wires at 51 ohm/um, an M2 wire. The trees run on M4 to M7.

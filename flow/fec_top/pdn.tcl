@@ -85,7 +85,8 @@ add_pdn_stripe -grid tile_row -layer M9 -width $width -spacing $spacing -pitch $
 add_pdn_connect -grid tile_row -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
-# The mesh joins each tile's M5 supply straps through stacked vias under the M8 straps. After pdngen only
-# every third strap of each net keeps its stacks (post_pdn.tcl).
+# The mesh joins each tile's M5 supply straps through stacked vias under every M8 strap. As in the top grid the
+# stacks are two cuts tall: a full-height stack leaves an M6 pad taller than the deck's maximum M6 width, and
+# two rows under every strap block fewer M6 tracks over the tiles than full stacks under every third.
 define_pdn_grid -name tiles -macro -cells fec_tile -voltage_domains TILE_ROW -halo {0 0 0 0}
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 2

@@ -226,8 +226,11 @@ utl::info FLW 702 "axi_clk balancing delay: [llength $cell_stages] BUFx2 and [ll
 
 # Test nets
 # func.sdc holds scan_mode and scan_in at 0, and repair leaves a net under case analysis alone, so the scan_mode
-# net to every clock gate and clamp (about 1,300 pins) and the scan_in nets came out unbuffered. They are
-# repaired with the case analysis lifted.
+# net to every clock gate and clamp (about 1,300 pins) and the scan_in nets came out unbuffered. The ports that
+# the flow's port buffering skipped get their buffers first, and the nets are repaired with the case analysis
+# lifted.
+source [file join [file dirname $::env(TOP_FLOW_SDC)] port_buffers.tcl]
+add_port_buffers BUFx4_ASAP7_75t_R
 unset_case_analysis [get_ports {scan_mode scan_in[*]}]
 repair_design
 set_case_analysis 0 [get_ports {scan_mode scan_in[*]}]

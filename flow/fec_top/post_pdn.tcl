@@ -1,4 +1,4 @@
-# Grid edits and checks after pdngen: the shared ground, the tile stacks and the bump feed points
+# Grid edits and checks after pdngen: the shared ground and the bump feed points
 
 source [file join [file dirname [info script]] plan.tcl]
 source [file join [file dirname [info script]] bumps.tcl]
@@ -84,54 +84,6 @@ foreach layer {M8 M9} {
   }
 }
 utl::info FLW 402 "VSS bridges between the grids: $bridges"
-
-# Stacks to the tiles
-# Only every third M8 strap of each net keeps its stacked vias into the tiles, so that M6 over the tiles stays
-# open for the deinterleave wires. The others still carry current along the row to the M9 straps.
-proc strap_kept {y net} {
-  set offset [expr { $net == "VSS" ? $::plan::mesh_ground_offset : $::plan::mesh_power_offset }]
-  set index [expr { round(($y - $offset) / $::plan::mesh_pitch) }]
-  return [expr { $index % 3 == 1 }]
-}
-
-set removed 0
-set kept 0
-foreach tile [$block getInsts] {
-  if { ![[$tile getMaster] isBlock] } {
-    continue
-  }
-  set outline [$tile getBBox]
-  foreach net {VDD_FEC VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach box [$swire getWires] {
-        if { [$box xMin] < [$outline xMin] || [$box xMax] > [$outline xMax] || [$box yMin] < [$outline yMin] \
-          || [$box yMax] > [$outline yMax] } {
-          continue
-        }
-        if { [$box isVia] } {
-          set via [$box getBlockVia]
-          if { $via == "NULL" } {
-            set via [$box getTechVia]
-          }
-          set bottom [[$via getBottomLayer] getName]
-          if { $bottom ni {M5 M6 M7} } {
-            continue
-          }
-        } elseif { [[$box getTechLayer] getName] ni {M6 M7} } {
-          continue
-        }
-        set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-        if { [strap_kept $y $net] } {
-          incr kept
-        } else {
-          odb::dbSBox_destroy $box
-          incr removed
-        }
-      }
-    }
-  }
-}
-utl::info FLW 403 "tile stacks: $kept shapes kept, $removed removed"
 
 # Checks
 # Every tile VDD pin on VDD_FEC, every bump feed point on an M9 strap of its net, and each net whole.

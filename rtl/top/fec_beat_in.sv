@@ -2,7 +2,8 @@
 //
 // A beat loads into the registers of each module whose phy_valid bit is set, through that module's own clock
 // gate. A valid flag per module, loaded on every beat, masks the outputs of a silent module to zero, so that no
-// stale or unknown byte reaches a decoder. The beat is passed to the tiles only while the sequencer accepts, and
+// stale or unknown byte reaches a decoder. Each module's flag is held in eight identical copies, one for each
+// tile's share of the module's bytes, so that each copy can sit beside its own tile. The beat is passed to the tiles only while the sequencer accepts, and
 // two flags record a dropped beat and a phy_valid disagreement, the latter also delayed to line up with the tile
 // outputs.
 module fec_beat_in #(
@@ -34,7 +35,7 @@ module fec_beat_in #(
     for (genvar m = 0; m < 8; m++) begin : module_slice
         logic         gated_clk;
         logic [511:0] slice_data;
-        logic         slice_valid;
+        logic [7:0]   slice_valid;
 
         fec_clock_gate u_clock_gate (
             .clk         (clk),
@@ -47,15 +48,30 @@ module fec_beat_in #(
             slice_data <= phy_data[512*m +: 512];
         end
 
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                slice_valid <= 1'b0;
-            end else if (any_valid) begin
-                slice_valid <= phy_valid[m];
+        // Flag copies, one per tile. Copy t masks the 64 bits of this module that tile t takes (see
+        // fec_deinterleave). The copies are identical, so synthesis must be told to keep them.
+        for (genvar t = 0; t < 8; t++) begin : flag_copy
+            logic held;
+
+            always_ff @(posedge clk) begin
+                if (!rst_n) begin
+                    held <= 1'b0;
+                end else if (any_valid) begin
+                    held <= phy_valid[m];
+                end
             end
+
+            assign slice_valid[t] = held;
         end
 
-        assign module_data[512*m +: 512] = slice_data & {512{slice_valid}};
+        // Byte B of lane L belongs to codeword C = (L - 4B) mod 16, which tile C div 2 decodes
+        for (genvar j = 0; j < 64; j++) begin : byte_mask
+            localparam int L = j / 4;
+            localparam int B = j % 4;
+            localparam int T = ((L - 4 * B + 16) % 16) / 2;
+
+            assign module_data[512*m + 8*j +: 8] = slice_data[8*j +: 8] & {8{slice_valid[T]}};
+        end
     end
 
     // Tile valid
