@@ -87,8 +87,11 @@ The flow, stage by stage (each stage saves its database and runs again only when
 
 The tile abstract comes from the placed tile unless `TILE_ABSTRACT_FROM=final` is given, so that CI can place the top
 without routing the tile. Both levels from a clean checkout to GDS, sign-off at both levels and the project's own
-checks on the final netlists (`scripts/signoff.sh`, several hours):
+checks on the final netlists (`scripts/signoff.sh`, about five hours on this machine's 15 cores):
 
     make signoff
+
+The tile's sign-off runs beside the top's layout, and the project's own checks run side by side once the top's
+sign-off is done. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` from the run.
 
 `build/` may be a link to a folder that survives between checkouts.
