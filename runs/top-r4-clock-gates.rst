@@ -130,6 +130,14 @@ depends on the simulator in a way that is not understood yet, and the failure st
 about names not found come from Icarus looking up each escaped name piece by piece before it annotates the whole
 name (see ``tests/reset_x/run.sh``), so they alone do not explain it. No waveform of the failure was read.
 
+The cause was found after this run. The outputs were never unknown. Icarus 13's ``$isunknown``, given a
+concatenation whose width is not a multiple of 32 (3,729 bits for ``rx_*``, 41 for ``axi_*``), also tests the
+padding bits above it, which hold whatever an earlier system call left in a shared buffer. Any change to the
+build or to other system calls could flip the outcome. The bench now tests ``^(...) === 1'bx`` instead, and with
+that it passes on this run's netlist (540 beats sent, 239 checked, none of 10,458 always-on flops unknown, 479 s),
+also with the extra ``$display`` arguments. It still fails on its clamp-removed case and on a netlist copy with two
+output buffers fed from an undriven net.
+
 ``scripts/flat_timing.tcl`` on the sign-off netlists and parasitics of both levels::
 
     mode     corner setup WNS  setup TNS  hold WNS   hold TNS  into setup  into hold   out setup   out hold

@@ -1,5 +1,5 @@
 // Gate-level tile power cycle of the top netlist, with the tiles as RTL
-`timescale 1ps/1ps
+`timescale 1ps/100fs
 
 `define FORCE_TILE(tile) \
     force dut.tile.out_valid = 1'bx; \
@@ -126,7 +126,9 @@ module power_cycle_tb;
     logic rail_on = 1'b0;
 
     initial begin
-        #25;
+        // The regulator steps half a picosecond off the grid of the clock edges, flop outputs and bus drives,
+        // so it never shares a time step with the design and the order of their events cannot matter.
+        #25.5;
         forever begin
             logic good;
             time  ramp_start;
@@ -255,20 +257,23 @@ module power_cycle_tb;
         return sent(at) && sent_steady[at % 16];
     endfunction
 
+    // Unknown values are found with a reduction XOR rather than $isunknown. In Icarus 13, $isunknown of an
+    // expression such as a concatenation also reads the padding bits above the expression's width, which hold
+    // whatever an earlier system call left there, so it can report an unknown that is not there.
     always @(negedge core_clk) begin
         if (checking) begin
-            if ($isunknown({rx_data, rx_poison, rx_valid})) fail("rx_* is unknown");
-            if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata,
-                            axi_rresp})) fail("axi_* is unknown");
-            if ($isunknown(irq)) fail("irq is unknown");
-            if ($isunknown(pwr_fec_en)) fail("pwr_fec_en is unknown");
+            if (^{rx_data, rx_poison, rx_valid} === 1'bx) fail("rx_* is unknown");
+            if (^{axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata,
+                  axi_rresp} === 1'bx) fail("axi_* is unknown");
+            if (^irq === 1'bx) fail("irq is unknown");
+            if (^pwr_fec_en === 1'bx) fail("pwr_fec_en is unknown");
             if (scan_out !== 27'd0) fail($sformatf("scan_out reads %b outside scan mode", scan_out));
             if (!rail_on && tile_rst_n !== 8'h00) fail($sformatf("tile reset released while VDD_FEC is off (%b)",
                                                                   tile_rst_n));
             if (tile_rst_n !== 8'h00 && ($time - good_since) < (DEBOUNCE + TILE_RESET) * CORE_PERIOD_PS) begin
                 fail("tile reset released before power-good was debounced");
             end
-            if (flops_checked && $isunknown(flop_state)) begin
+            if (flops_checked && ^flop_state === 1'bx) begin
                 for (int i = 0; i < FLOP_COUNT; i++) begin
                     if (flop_state[i] === 1'bx || flop_state[i] === 1'bz) fail({"always-on flop unknown: ",
                                                                                   flop_name(i)});
@@ -391,9 +396,10 @@ module power_cycle_tb;
         logic [31:0] value;
         string vectors;
 
+        $timeformat(-12, 0, "", 0);
         if (!$value$plusargs("vectors=%s", vectors)) vectors = "tests/cases/codewords.hex";
         $readmemh(vectors, records);
-        if ($isunknown(records[RECORDS - 1])) begin
+        if (^records[RECORDS - 1] === 1'bx) begin
             $display("ERROR cannot read %0d records from %s", RECORDS, vectors);
             $display("POWER_CYCLE FAIL");
             $finish;

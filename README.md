@@ -30,7 +30,7 @@ stand in `signoff/pending`, each with its figure, and the runs are recorded in `
 | tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | tile-r4 |
 | top routing and GDS | routed in all three modes | routed with no detailed-route violation (1,268,270 um) and a GDS; sign-off routing and traced LVS pass, DRC has 38 markers in the windows drawn (open) | top-r4 |
 | clamps on every tile output | exit criterion 2 | every tile output clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r4, CI step `clamps` |
-| power cycle with tile outputs unknown | exit criterion 3 | fails on the routed top's netlist of run top-r4 (outputs unknown after reset, not yet understood, see `signoff/pending`); passed on run top-r3's; `tests/reset_x` passes on both | top-r3, top-r4 |
+| power cycle with tile outputs unknown | exit criterion 3 | passes on the routed top's netlist of run top-r4 once the bench no longer uses Icarus's `$isunknown` on concatenations (see the run record); `tests/reset_x` passes | top-r4 |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI, tile-r4 |
 | coverage | 90% of lines and branches | top 99.3% of lines, 99.2% of branches; tile 100% of both | sign-off `--only coverage,mutants`, tile-r4 |
 
