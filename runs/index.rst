@@ -108,3 +108,13 @@ file.
      - 0 (router), 38 sign-off markers
      - 9,453 (sign-off)
      - top-r4-clock-gates.rst
+   * - top-r5
+     - fec_top
+     - make signoff: GDS, whole sign-off runs of both levels
+     - -145.0 (sign-off)
+     - -11,350 (sign-off)
+     - -117.6 (sign-off)
+     - 0
+     - 0 (router), 0 sign-off markers
+     - 9,460 (sign-off)
+     - top-r5-make-signoff.rst

@@ -8,23 +8,23 @@ fec_tile,excepted_endpoints,0
 fec_tile,exceptions,1
 fec_tile,hold_slack_ns,0.011249
 fec_tile,period_ns,0.888889
-fec_tile,power_mw,7.97422
+fec_tile,power_mw,7.97413
 fec_tile,setup_slack_ns,0.020519
 fec_tile,synth_cells,9216
 fec_tile,timed_endpoints,11259
 fec_tile,wire_length_um,73124.3
 fec_top,bench_latency_cycles,6
 fec_top,bench_stream_gbps,3712
-fec_top,cell_area_um2,9453.38
+fec_top,cell_area_um2,9459.94
 fec_top,core_area_um2,157676
 fec_top,die_area_um2,160000
 fec_top,excepted_endpoints,22
 fec_top,exceptions,11
-fec_top,hold_slack_ns,-0.113444
+fec_top,hold_slack_ns,-0.12575
 fec_top,max_delays_ns,0.888889
 fec_top,period_ns,0.888889
-fec_top,power_mw,115.424
-fec_top,setup_slack_ns,-0.124443
-fec_top,synth_cells,42365
-fec_top,timed_endpoints,93210
-fec_top,wire_length_um,1.26827e+06
+fec_top,power_mw,115.434
+fec_top,setup_slack_ns,-0.144962
+fec_top,synth_cells,42504
+fec_top,timed_endpoints,93602
+fec_top,wire_length_um,1.24747e+06

@@ -10,35 +10,34 @@ over AXI4-Lite.
 
 ![fec_tile after routing](runs/img/fec_tile_final.png)
 
-**The design is not signed off.** `fec_tile` has a SIGNOFF PASS (run tile-r4, and again on the present RTL); `fec_top` does not. The open items
+**The design is not signed off.** `fec_tile` has a SIGNOFF PASS (runs tile-r4 and top-r5); `fec_top` does not. The open items
 stand in `signoff/pending`, each with its figure, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.889 ps) | tile: setup +20.5 ps at SS, hold +11.2 ps at FF, extracted; top: setup -124.4 ps at SS, hold -113.4 ps at FF, extracted (open) | tile-r4, top-r4 |
+| core clock | 1.125 GHz (888.889 ps) | tile: setup +20.5 ps at SS, hold +11.2 ps at FF, extracted; top: setup -145.0 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF, extracted (open) | tile-r4, top-r5 |
 | latency, module beat to stream | at most 8 cycles, fixed | 6 (`FIGURE latency_cycles`) | bench `+test=sustained` |
 | stream payload rate, beats on 8 of 9 cycles | at least 3,711 Gb/s | 3,711.9995 Gb/s (3712 as sign-off rounds it) | bench `+test=sustained` |
 | tile size | estimate 21,000 instances | 9,216 cells at first synthesis, 10,864 placed and routed (`LANES` = 2) | tile-r1, tile-r4 |
-| top's own size | estimate 15,500 instances | 42,365 cells at synthesis (about 9,400 of them inverters behind QN-only flops), 64,136 routed instances | top-r4 |
+| top's own size | estimate 15,500 instances | 42,504 cells at synthesis (about 9,400 of them inverters behind QN-only flops), 65,424 routed instances | top-r5 |
 | tile outline and starting utilization | 1:2, 54% | 40.014 x 80.028 um, 53.6% | tile-r1 |
 | channels between tiles | at most 10 um | 9.954 um | top-r1 |
-| SLVT share | at most 25% per level | tile 0% of 10,864 routed instances; top 3.33% of 64,136 routed | tile-r4, top-r4 |
+| SLVT share | at most 25% per level | tile 0% of 10,864 routed instances; top 3.98% of 65,424 routed | tile-r4, top-r5 |
 | static IR drop, tile share | 0.3% | 0.157% (1.1 mV, VSS) | tile-r4 |
-| static IR drop, top share | 2.1% on VDD and VDD_FEC | 2.04% on VDD, 2.53% on VDD_FEC, 2.99% on VSS (open) | top-r4 |
+| static IR drop, top share | 2.1% on VDD and VDD_FEC | 2.15% on VDD, 2.28% on VDD_FEC (open), 1.98% on VSS | top-r5 |
 | tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | tile-r4 |
-| top routing and GDS | routed in all three modes | routed with no detailed-route violation (1,268,270 um) and a GDS; sign-off routing and traced LVS pass, DRC has 38 markers in the windows drawn (open) | top-r4 |
-| clamps on every tile output | exit criterion 2 | every tile output clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r4, CI step `clamps` |
-| power cycle with tile outputs unknown | exit criterion 3 | passes on the routed top's netlist of run top-r4 once the bench no longer uses Icarus's `$isunknown` on concatenations (see the run record); `tests/reset_x` passes | top-r4 |
-| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI, tile-r4 |
-| coverage | 90% of lines and branches | top 99.3% of lines, 99.2% of branches; tile 100% of both | sign-off `--only coverage,mutants`, tile-r4 |
+| top routing and GDS | routed in all three modes | routed with no detailed-route violation (1,247,468 um) and a GDS; sign-off routing, DRC and traced LVS pass | top-r5 |
+| clamps on every tile output | exit criterion 2 | every tile output clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r5, CI step `clamps` |
+| power cycle with tile outputs unknown | exit criterion 3 | passes on the routed top's netlists of runs top-r4 and top-r5 once the bench no longer uses Icarus's `$isunknown` on concatenations (see the records); `tests/reset_x` passes | top-r4, top-r5 |
+| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI, tile-r4, top-r5 |
+| coverage | 90% of lines and branches | top 99.3% of lines, 99.2% of branches; tile 100% of both | tile-r4, top-r5 |
 
 ## Outlines and RTL freeze
 
-RTL freeze is not declared yet. The flat timing of run top-r4 calls for one more RTL change (a copy of each beat
-module's valid flag beside each tile), and the power-cycle test fails on that run's final netlist for a reason not
-yet understood. The outlines are not expected to change:
+RTL freeze is declared at commit 49ff71c, whose RTL run top-r5 built with `make signoff` from a clean checkout.
+From here an RTL change needs a reason from a report, a review or a failing test. The outlines:
 
 | level | die outline | die_area_um2 (sign-off) |
 |---|---|---|
