@@ -171,9 +171,9 @@ At edge 1 the 512 registers of module m load ``phy_data[m]`` through the module'
 ``phy_valid[m]``, and hold otherwise. A valid flag per module takes ``phy_valid[m]`` whenever any ``phy_valid`` bit
 is set and is reset to 0. The module's output is its registers ANDed with that flag, so a silent module gives zero
 bytes and never stale or unknown ones. Every tile takes 64 bits of every module, so the flag is held in eight
-identical registers, one for each tile's share (``module_slice[m].flag_copy[t]``). Each copy sits beside its tile
-and drives only that share's 64 ANDs. With one flag per module, the mask's buffer tree reached across the whole
-tile row and missed setup by 152 ps in the flat timing of run top-r4. The enable comes from the module's own pin, because a gate enabled by the OR
+identical registers, one for each tile's share (``module_slice[m].flag_copy[t]``), and each copy drives only that
+share's 64 ANDs. With one flag per module, the mask's buffer tree reached across the whole tile row and missed
+setup by 152 ps in the flat timing of run top-r4. The enable comes from the module's own pin, because a gate enabled by the OR
 of all eight bits would wait for a wire across the tile row while the gate itself runs ahead of its registers on
 the clock tree. The register ``tile_in_valid`` takes ``(|phy_valid) &
 accept``, where ``accept`` is a register of the sequencer. The mismatch bit takes ``(|phy_valid) & ~(&phy_valid)``
