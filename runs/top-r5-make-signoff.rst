@@ -124,9 +124,10 @@ Flat timing and own checks
     FLAT_TIMING FAIL
 
 The worst path into the tiles now starts at a flag copy, ``module_slice[7].flag_copy[0]``, and reaches tile 0 on a
-deinterleave wire of about 350 um. A BUFx2 drives that wire (58 fF) with 387 ps of slew, the slew at the tile pin
-is 636 ps, and the tile's own hold cell on ``in_data`` then takes 265 ps at SS. The flag copies removed the
-512-load tree of run top-r4, but this wire is as long as before, so it needs a stronger driver::
+deinterleave wire from module 7's end of the tile row. A BUFx2 drives that wire (58 fF) with 387 ps of slew, the
+slew at the tile pin is 636 ps, and the tile's own hold cell on ``in_data`` then takes 265 ps at SS. The flag
+copies removed the 512-load tree of run top-r4, but the wire from the mask to the tile still crosses most of the
+row, so it needs a stronger driver::
 
     u_beat_in.module_slice[7].flag_copy[0].held/QN    1034.3
     _36812_/Y (NOR2x2_ASAP7_75t_R)                    1169.3
@@ -152,7 +153,8 @@ Trials at the tree
 ------------------
 
 Three trials ran the tree stage again on run top-r4's placed database, each changing one step, and were judged
-by the flow's own tree report (placement parasitics). None of them is in this run's flow.
+by the flow's own tree report (placement parasitics). Each was a one-off edit of ``pre_cts.tcl`` or
+``post_cts.tcl`` in a scratch folder, and none of them is in this run's flow or in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +195,7 @@ Next
 * AXI inputs. The 150 ps ``axi_clk`` source window is charged to the launch of the input delay and to the capture
   alike, in setup and in hold. Hold at FF needs about 113 ps more and setup at SS has 125 ps to give, which no
   delay cell fits (HB4xp67 is 3.6 times as slow at SS as at FF, BUFx2 about 2.5 times). Without the window the
-  hold slack would be +37 ps with no added delay. An AXI master on the same divided clock sees the same divider
+  hold slack of run top-r4's worst AXI path would be +37 ps with no added delay. An AXI master on the same divided clock sees the same divider
   delay, so a constraint that keeps the window only between ``core_clk`` and ``axi_clk`` fits the interface
   better. The plan states the window as source latency, so this needs a review of the plan first.
 * Scan order. No chain should run from a register on an early branch (the tile clock enable registers) to one on
@@ -205,3 +207,5 @@ Next
 * Flat timing: the long deinterleave wires into the tiles need stronger drivers, since a BUFx2 left a 636 ps slew
   at a tile pin, which then slows the tile's own hold cell to 265 ps.
 * Port skew and the leaf spread of the core tree, as in run top-r4.
+* Drop. VDD reads 2.15% at the beat registers' clock leaves near (392, 26) um and VDD_FEC 2.28% at tile 7, both
+  over 2.1%. VSS passes since the tiles' stacks stand under every strap.
