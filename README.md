@@ -26,7 +26,7 @@ stand in `signoff/pending`, each with its figure, and the runs are recorded in `
 | channels between tiles | at most 10 um | 9.954 um | top-r1 |
 | SLVT share | at most 25% per level | tile 0% of 10,864 routed instances; top 3.98% of 65,424 routed | tile-r4, top-r5 |
 | static IR drop, tile share | 0.3% | 0.157% (1.1 mV, VSS) | tile-r4 |
-| static IR drop, top share | 2.1% on VDD and VDD_FEC | 2.15% on VDD, 2.28% on VDD_FEC (open), 1.98% on VSS | top-r5 |
+| static IR drop, top share | 2.1% on VDD and VDD_FEC | 2.15% on VDD and 2.28% on VDD_FEC (both open), 1.98% on VSS | top-r5 |
 | tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | tile-r4 |
 | top routing and GDS | routed in all three modes | routed with no detailed-route violation (1,247,468 um) and a GDS; sign-off routing, DRC and traced LVS pass | top-r5 |
 | clamps on every tile output | exit criterion 2 | every tile output clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r5, CI step `clamps` |
