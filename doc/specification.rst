@@ -168,17 +168,20 @@ fixed, with no stall and no backpressure. Edge k below is the rising edge of ``c
      - cycle n+7
 
 At edge 1 the 512 registers of module m load ``phy_data[m]`` through the module's own clock gate, whose enable is
-``phy_valid[m]``, and hold otherwise. A valid flag per module takes ``phy_valid[m]`` whenever any ``phy_valid`` bit
-is set and is reset to 0. The module's output is its registers ANDed with that flag, so a silent module gives zero
-bytes and never stale or unknown ones. Every tile takes 64 bits of every module, so the flag is held in eight
-identical registers, one for each tile's share (``module_slice[m].flag_copy[t]``), and each copy drives only that
-share's 64 ANDs. With one flag per module, the mask's buffer tree reached across the whole tile row and missed
-setup by 152 ps in the flat timing of run top-r4. The enable comes from the module's own pin, because a gate enabled by the OR
-of all eight bits would wait for a wire across the tile row while the gate itself runs ahead of its registers on
-the clock tree. The register ``tile_in_valid`` takes ``(|phy_valid) &
-accept``, where ``accept`` is a register of the sequencer. The mismatch bit takes ``(|phy_valid) & ~(&phy_valid)``
-and the drop pulse ``(|phy_valid) & ~accept``. The mismatch bit then passes four more registers so that it meets the
-tile outputs at edge 6.
+``phy_valid[m]``, and hold otherwise. No logic stands between a ``phy_*`` pin and its register, since the 400 ps
+input budget leaves no time for a wire along the tile row. Each module's ``phy_valid`` bit is registered at its pins
+on every edge, in eight identical flag registers, one for each tile's share (``module_slice[m].flag_copy[t]``).
+Each copy drives only that share's 64 ANDs, so a silent module gives zero bytes and never stale or unknown ones.
+With one flag per module, the mask's buffer tree reached across the whole tile row and missed setup by 152 ps in
+the flat timing of run top-r4.
+
+In the cycle after edge 1, tile t's ``in_valid`` is the OR of its own eight flag copies, ANDed with
+``accept_copy[t]``, a registered copy of the sequencer's ``accept``. The OR crosses up to about 350 um (module 0
+to tile 7), as far as the data, so ``in_valid`` has the data's 550 ps budget at the tile pins. One more copy of each
+flag and of ``accept`` (``status_copy``) gives the beat flags in the same cycle: the mismatch bit is
+``(|flags) & ~(&flags)`` and the drop pulse ``(|flags) & ~accept``. The flags have no reset, so both wait for the
+first edge with the core reset released. The mismatch bit then passes four registers so that it meets the tile
+outputs at edge 6.
 
 The tile loads its input registers on ``in_valid`` through a clock gate. The data registers of all stages have no
 reset and load only with a valid beat, while all valid bits are reset. Stage 4 holds the match vector rather than
@@ -735,49 +738,38 @@ arrives and the delayed mismatch bit is clear, every capture edge loads ``rx_val
 Sizes
 =====
 
-The sizes below are estimates. Each is restated from the first synthesis, and neither padded nor cut.
+The first estimates were 21,000 instances for the tile and 15,500 for the top's own logic. Synthesis of the frozen
+RTL restates them, and the ``cells`` settings of the limits are about twice the restated counts. Neither level is
+padded or cut to meet an estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 22 18 30 14 16
 
-   * - figure
-     - estimate
-     - note
-   * - ``fec_tile`` instances
+   * - level
+     - first estimate
+     - cells at synthesis of the frozen RTL
+     - ``cells`` limit
+     - die area goal
+   * - ``fec_tile``
      - 21,000
-     - ceiling 42,000 in the limits
-   * - ``fec_tile`` cell area
-     - 1,620 um2
-     - sets the 40 by 80 um outline
-   * - ``fec_top`` own instances
-     - 15,500 planned, about 25,000 likely
-     - ceiling 31,000 in the limits
-   * - lane counters
-     - about 12,000 cells
-     - about 96 cells each, included in the 25,000
+     - 9,216 (``LANES`` = 2)
+     - 18,500
+     - 3,210 um2
+   * - ``fec_top`` own
+     - 15,500
+     - 42,504
+     - 85,000
+     - 160,000 um2
 
-The top alone comes to about 4,100 module registers, 3,700 stream registers, 3,900 clamps, the CSRs and the lane
-counters. ``LANES`` is set from the first synthesis so that the tile comes nearest its estimate.
+The block thus holds about 116,000 cells at synthesis, and run top-r5 placed about 152,000 instances once taps,
+repeaters, hold buffers and the clock trees were in. The top alone comes to about 4,100 module registers,
+3,700 stream registers, 3,900 clamps, the CSRs and the 128 lane counters (about 96 cells each, with four lane
+compares, a popcount and a saturating add). ASAP7's flops have only an inverted output, so synthesis adds about
+9,400 inverters behind them.
 
-The first synthesis restates them as follows (runs tile-r1 and top-r1 in ``runs/``). Two decode lanes come nearest
-the tile estimate, so ``LANES`` is 2. The tile's outline is then solved from 1,576 um2 of cells with scan flops at 54%,
-which gives 39.8 um and is raised to the 40 um minimum width above.
+Two decode lanes come nearest the tile estimate, so ``LANES`` is 2 (one lane gives 6,602 cells). The tile's
+outline is solved from 1,576 um2 of cells with scan flops at 54%, which gives 39.8 um and is raised to the 40 um
+minimum width, so the tile is 40.014 by 80.028 um (3,202 um2). The top is the 800 by 200 um L less its 133.28 by
+80 um notch, which covers 149,338 um2 of its 160,000 um2 bounding box.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - figure
-     - first synthesis
-     - note
-   * - ``fec_tile`` cells, ``LANES`` = 2
-     - 9,216 (1,427 um2)
-     - 10,830 placed and routed; ``LANES`` = 1 gives 6,602
-   * - ``fec_tile`` outline
-     - 40.014 x 80.028 um
-     - 53.6% at the start
-   * - ``fec_top`` own cells
-     - 46,206 (6,039 um2)
-     - about 12,000 INVx1 behind QN-only flops, 4,096 ANDs that zero silent modules, 3,712 ANDs of the stream
-       registers' reset
