@@ -1,11 +1,11 @@
 // Beat input registers and valid check
 //
 // A beat loads into the registers of each module whose phy_valid bit is set, through that module's own clock
-// gate. A valid flag per module, loaded on every beat, masks the outputs of a silent module to zero, so that no
-// stale or unknown byte reaches a decoder. Each module's flag is held in eight identical copies, one for each
-// tile's share of the module's bytes, so that each copy can sit beside its own tile. The beat is passed to the tiles only while the sequencer accepts, and
-// two flags record a dropped beat and a phy_valid disagreement, the latter also delayed to line up with the tile
-// outputs.
+// gate. Each module's phy_valid bit is registered at its pins every cycle, in eight identical flag copies, one
+// for each tile's share of the module's bytes, and a copy masks the outputs of a silent module to zero, so that
+// no stale or unknown byte reaches a decoder. The OR of the registered flags qualifies the beat at each tile in
+// the deinterleave cycle, together with a registered copy of the sequencer's accept. Two flags record a dropped
+// beat and a phy_valid disagreement, the latter also delayed to line up with the tile outputs.
 module fec_beat_in #(
     parameter int MISMATCH_DELAY = 4
 ) (
@@ -22,16 +22,16 @@ module fec_beat_in #(
     output logic          mismatch_delayed
 );
 
-    logic any_valid;
-    logic all_valid;
+    logic [7:0] status_flag;
+    logic       status_accept;
+    logic       status_live;
+    logic       any_valid;
+    logic       all_valid;
     logic [MISMATCH_DELAY-1:0] mismatch_pipe;
 
-    assign any_valid = |phy_valid;
-    assign all_valid = &phy_valid;
-
     // Module registers
-    // The gate opens on the module's own valid bit, whose pin sits beside it. A gate enabled by the OR of all
-    // eight bits would wait for a wire across the tile row, and the gate runs ahead of its registers on the tree.
+    // No logic stands between a phy_* pin and its register, since the pins leave no time for a wire along the
+    // tile row. The gate opens on the module's own valid bit, and the flags load every cycle.
     for (genvar m = 0; m < 8; m++) begin : module_slice
         logic         gated_clk;
         logic [511:0] slice_data;
@@ -48,17 +48,13 @@ module fec_beat_in #(
             slice_data <= phy_data[512*m +: 512];
         end
 
-        // Flag copies, one per tile. Copy t masks the 64 bits of this module that tile t takes (see
-        // fec_deinterleave). The copies are identical, so synthesis must be told to keep them.
+        // Copy t masks the 64 bits of this module that tile t takes (see fec_deinterleave) and joins tile t's
+        // valid OR. The copies are identical, so synthesis must be told to keep them.
         for (genvar t = 0; t < 8; t++) begin : flag_copy
             logic held;
 
             always_ff @(posedge clk) begin
-                if (!rst_n) begin
-                    held <= 1'b0;
-                end else if (any_valid) begin
-                    held <= phy_valid[m];
-                end
+                held <= phy_valid[m];
             end
 
             assign slice_valid[t] = held;
@@ -75,32 +71,60 @@ module fec_beat_in #(
     end
 
     // Tile valid
-    // One in_valid register per tile, so that each can sit under its own tile and meet the in_valid budget. The
+    // Each tile ORs its own copies of the eight flags, after edge 1, and a copy of accept beside the OR. The
     // copies are identical, so synthesis must be told to keep them.
-    for (genvar t = 0; t < 8; t++) begin : valid_copy
-        logic held;
+    for (genvar t = 0; t < 8; t++) begin : accept_copy
+        logic       held;
+        logic [7:0] flags;
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 held <= 1'b0;
             end else begin
-                held <= any_valid && accept;
+                held <= accept;
             end
         end
 
-        assign tile_valid[t] = held;
+        for (genvar m = 0; m < 8; m++) begin : flag
+            assign flags[m] = module_slice[m].flag_copy[t].held;
+        end
+
+        assign tile_valid[t] = held && (|flags);
     end
 
     // Beat flags
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            mismatch <= 1'b0;
-            drop <= 1'b0;
-        end else begin
-            mismatch <= any_valid && !all_valid;
-            drop <= any_valid && !accept;
+    // One more copy of each flag and of accept serves the beat flags, apart from the tiles' copies.
+    for (genvar m = 0; m < 9; m++) begin : status_copy
+        logic held;
+
+        if (m < 8) begin : flag
+            always_ff @(posedge clk) begin
+                held <= phy_valid[m];
+            end
+
+            assign status_flag[m] = held;
+        end else begin : accept_flag
+            always_ff @(posedge clk) begin
+                if (!rst_n) begin
+                    held <= 1'b0;
+                end else begin
+                    held <= accept;
+                end
+            end
+
+            assign status_accept = held;
         end
     end
+
+    // The flags have no reset, so the beat flags wait for the first edge with rst_n high.
+    always_ff @(posedge clk) begin
+        status_live <= rst_n;
+    end
+
+    assign any_valid = |status_flag && status_live;
+    assign all_valid = &status_flag;
+    assign mismatch = any_valid && !all_valid;
+    assign drop = any_valid && !status_accept;
 
     // Mismatch delay to the tile outputs
     always_ff @(posedge clk) begin
