@@ -38,8 +38,22 @@ set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(ABSTRACT_DIR)
 set name $::env(DESIGN_NAME)
-write_timing_model -library_name ${name}_$::env(ABSTRACT_VIEW) -cell_name $name \
-    $::env(ABSTRACT_DIR)/${name}_$::env(ABSTRACT_VIEW).lib
+set liberty $::env(ABSTRACT_DIR)/${name}_$::env(ABSTRACT_VIEW).lib
+write_timing_model -library_name ${name}_$::env(ABSTRACT_VIEW) -cell_name $name $liberty
+
+# Input slew limit
+# The model gives the pins no max_transition, so the level above would neither check nor repair the slew of
+# the long nets into them. Each input gets the kit's 320 ps, the limit of every cell input.
+set channel [open $liberty]
+set text [read $channel]
+close $channel
+set limited [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : 320;" text]
+if {$limited == 0} {
+    utl::error FLW 720 "no input pin found in $liberty"
+}
+set channel [open $liberty w]
+puts -nonewline $channel $text
+close $channel
 if {$::env(ABSTRACT_LEF)} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$name.lef
 }

@@ -23,7 +23,6 @@ module fec_tile #(
 
     localparam int DEPTH = (LANES == 2) ? 3 : 4;
 
-    logic              input_clk;
     logic [511:0]      received_q;
     logic [DEPTH:0]    stage_valid;
 
@@ -35,15 +34,21 @@ module fec_tile #(
     logic [1:0]        flag_clk;
 
     // Input registers
-    fec_clock_gate u_input_clock_gate (
-        .clk         (clk),
-        .enable      (in_valid),
-        .test_enable (scan_en),
-        .gated_clk   (input_clk)
-    );
+    // in_valid comes late in the cycle, so each group of 64 input registers has its own clock gate beside it.
+    // A gate with fewer registers sits later on the tree, which gives its enable more time.
+    for (genvar g = 0; g < 8; g++) begin : input_group
+        logic gated_clk;
 
-    always_ff @(posedge input_clk) begin
-        received_q <= in_data;
+        fec_clock_gate u_input_clock_gate (
+            .clk         (clk),
+            .enable      (in_valid),
+            .test_enable (scan_en),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+            received_q[64*g +: 64] <= in_data[64*g +: 64];
+        end
     end
 
     // Valid pipeline
