@@ -1,9 +1,9 @@
-# core_clk against axi_clk at the crossing registers: tclsh scripts/axi_skew.tcl [-from_databases | -db ODB]
+# core_clk against axi_clk at the crossing registers, a measurement with no limit:
+# tclsh scripts/axi_skew.tcl [-from_databases | -db ODB]
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
 set role [expr {[info exists ::env(AXI_SKEW_ROLE)] ? $::env(AXI_SKEW_ROLE) : "driver"}]
-set limit_ps 30.0
 
 # The driver runs this file again for each corner, in openroad for a database (with estimated parasitics)
 # and in sta for signoff's netlist and parasitics.
@@ -28,7 +28,7 @@ if {$role eq "session"} {
     set_propagated_clock [all_clocks]
 
     # Tree arrival at a register's clock pin: midway between early and late, less the clock's own source
-    # latency, which the SDC gives as a window for axi_clk
+    # latency
     array set source $::env(AXI_SKEW_SOURCE)
     proc clock_pin {pin} {
         set instance [get_cells -quiet -of_objects $pin]
@@ -139,7 +139,7 @@ if {$database ne ""} {
     set tool sta
 }
 
-# Source latency window of each clock, as the SDC sets it
+# Source latency of each clock, as the SDC sets it, either one value or a window
 set windows [dict create core_clk {0 0} axi_clk {0 0}]
 if {![file exists $option(-sdc)]} {
     lappend failures "missing $option(-sdc)"
@@ -149,14 +149,18 @@ if {![file exists $option(-sdc)]} {
     close $channel
     set found 0
     foreach {line side value clock} [regexp -all -inline -line \
-            {^\s*set_clock_latency\s+-source\s+-(min|max)\s+([0-9.]+)\s+\[get_clocks\s+(\w+)\]} $text] {
+            {^\s*set_clock_latency\s+-source\s+(?:-(min|max)\s+)?([0-9.]+)\s+\[get_clocks\s+(\w+)\]} $text] {
         set window [dict get $windows $clock]
-        lset window [expr {$side eq "max"}] $value
+        if {$side eq ""} {
+            set window [list $value $value]
+        } else {
+            lset window [expr {$side eq "max"}] $value
+        }
         dict set windows $clock $window
         incr found
     }
     if {$found == 0} {
-        lappend failures "$option(-sdc) sets no source latency window"
+        lappend failures "$option(-sdc) sets no source latency"
     }
 }
 
@@ -246,15 +250,12 @@ foreach corner $option(-corners) {
         }
         set top [lindex $sorted 0 7]
         lappend worst "$launch to $capture at $corner: [llength $selected] pairs, worst $top ps"
-        if {abs($top) > $limit_ps} {
-            set passed 0
-        }
     }
 }
 puts "axi_skew: [join $worst {; }] (every pair in $work/pairs_CORNER.tsv)"
 if {$passed} {
-    puts "AXI_SKEW PASS (tree skew within $limit_ps ps)"
+    puts "AXI_SKEW MEASURED (no limit, since sign-off times every crossing path)"
     exit 0
 }
-puts "AXI_SKEW FAIL (tree skew above $limit_ps ps, or no crossing found)"
+puts "AXI_SKEW FAIL (no crossing found)"
 exit 1

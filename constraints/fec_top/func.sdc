@@ -4,13 +4,20 @@
 create_clock -name core_clk -period 888.889 [get_ports core_clk]
 
 # axi_clk is core_clk divided by 2 outside the block, so its rising edge follows every second core_clk edge by
-# the divider's delay. The window stays on the port as source latency, and the two clocks stay related.
+# 0 to 150 ps. The middle of that window is a fixed source latency, since the AXI master outside runs on the
+# same divided clock. The other 75 ps go into the uncertainty between the two clocks only, and the clocks stay
+# related.
 create_clock -name axi_clk -period 1777.778 -waveform {0 888.889} [get_ports axi_clk]
-set_clock_latency -source -min 0 [get_clocks axi_clk]
-set_clock_latency -source -max 150 [get_clocks axi_clk]
+set_clock_latency -source 75 [get_clocks axi_clk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# OpenSTA takes an inter-clock uncertainty in place of the clocks' own, so these are totals (27 + 75, 8 + 75).
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+  set_clock_uncertainty -setup 102 -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold 83 -from [get_clocks $launch] -to [get_clocks $capture]
+}
 
 # Mode
 # Functional mode: the clock muxes pass core_clk and axi_clk, and every scan flop takes its functional input.

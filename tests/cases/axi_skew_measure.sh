@@ -1,13 +1,14 @@
 #!/bin/sh
-# The skew check must fail on a crossing whose axi_clk tree is eight buffers deep, and pass it with one
+# The skew measurement must report a deeper axi_clk tree as later, and fail where it finds no crossing
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-case_dir=$root/tests/cases/axi_skew_late_axi
-work=$root/build/scan_sta/cases/axi_skew_late_axi
+case_dir=$root/tests/cases/axi_skew_measure
+work=$root/build/scan_sta/cases/axi_skew_measure
 mkdir -p "$work"
 
 # A core_clk register feeding an axi_clk register that feeds a core_clk register, with BUFFERS on the axi_clk tree
+# (with none, the middle register is on core_clk too)
 crossing() {
     buffers=$1
     echo "module fec_top (core_clk, axi_clk, d, q);"
@@ -26,6 +27,7 @@ crossing() {
         previous=axi_tree$index
         index=$((index + 1))
     done
+    if [ "$buffers" -eq 0 ]; then previous=core_tree; fi
     echo " BUFx2_ASAP7_75t_R core_root (.A(core_clk), .Y(core_tree));"
     echo " DFFHQNx1_ASAP7_75t_R core_launch (.CLK(core_tree), .D(d), .QN(core_q));"
     echo " DFFHQNx1_ASAP7_75t_R axi_register (.CLK($previous), .D(core_q), .QN(axi_q));"
@@ -34,18 +36,30 @@ crossing() {
 }
 crossing 1 > "$work/balanced.v"
 crossing 8 > "$work/late.v"
+crossing 0 > "$work/none.v"
 
-for netlist in balanced late; do
+for netlist in balanced late none; do
     tclsh "$root/scripts/axi_skew.tcl" -netlist "$work/$netlist.v" -spef "$case_dir/wires.spef" \
-        -sdc "$case_dir/constraints.sdc" -threads 1 -work "$work/$netlist" > "$work/$netlist.log" 2>&1
+        -sdc "$case_dir/constraints.sdc" -threads 1 ${AXI_SKEW_TILE_LIB:+-tile_lib "$AXI_SKEW_TILE_LIB"} -work "$work/$netlist" > "$work/$netlist.log" 2>&1
     echo $? > "$work/$netlist.status"
 done
-if [ "$(cat "$work/balanced.status")" -ne 0 ]; then
-    echo "FAIL axi_skew_late_axi: the balanced crossing failed (log $work/balanced.log)"
+for netlist in balanced late; do
+    if [ "$(cat "$work/$netlist.status")" -ne 0 ] || ! grep -q "^AXI_SKEW MEASURED" "$work/$netlist.log"; then
+        echo "FAIL axi_skew_measure: the $netlist crossing was not measured (log $work/$netlist.log)"
+        exit 1
+    fi
+done
+skew() {
+    awk '$1 == "SS" && $2 == "core_clk" && $3 == "axi_clk" { print $6; exit }' "$work/$1.log"
+}
+balanced=$(skew balanced)
+late=$(skew late)
+if [ -z "$balanced" ] || [ -z "$late" ] || ! awk -v b="$balanced" -v l="$late" 'BEGIN { exit !(l - b > 50) }'; then
+    echo "FAIL axi_skew_measure: the late axi_clk tree reads $late ps against $balanced ps (logs in $work)"
     exit 1
 fi
-if [ "$(cat "$work/late.status")" -eq 0 ] || ! grep -q "^AXI_SKEW FAIL (tree skew above" "$work/late.log"; then
-    echo "FAIL axi_skew_late_axi: the late axi_clk tree was not caught (log $work/late.log)"
+if [ "$(cat "$work/none.status")" -eq 0 ] || ! grep -q "^AXI_SKEW FAIL" "$work/none.log"; then
+    echo "FAIL axi_skew_measure: a netlist with no crossing was not rejected (log $work/none.log)"
     exit 1
 fi
-echo "ok axi_skew_late_axi: $(grep -m 1 "^axi_skew: core_clk to axi_clk" "$work/late.log")"
+echo "ok axi_skew_measure: core_clk to axi_clk at SS $balanced ps with one buffer, $late ps with eight"
