@@ -185,8 +185,9 @@ proc scan::serpentine {flops start_x} {
 #   -enable port     scan enable input port
 #   -file path       chain order, for the shift simulation
 #   -avoid pattern   instances that must not end a chain (synchroniser first stages)
+#   -early pattern   instances clocked from an early branch, which go to the end of their chain
 proc scan::stitch {args} {
-    array set option {-avoid *u_first}
+    array set option {-avoid *u_first -early {}}
     array set option $args
     foreach required {-flops -heads -tails -enable -file} {
         if {![info exists option($required)]} {
@@ -234,6 +235,20 @@ proc scan::stitch {args} {
         set pin_box [lindex [$head_term getBPins] 0]
         set pin_x [expr {[[$pin_box getBBox] xMin]}]
         set order [serpentine [lindex $chains $chain] $pin_x]
+
+        # Early-clocked flops last, since a shift from one of them into a flop on the main tree misses hold
+        if {$option(-early) ne ""} {
+            set main {}
+            set early {}
+            foreach flop $order {
+                if {[string match $option(-early) [$flop getName]]} {
+                    lappend early $flop
+                } else {
+                    lappend main $flop
+                }
+            }
+            set order [concat $main $early]
+        }
 
         # Keep a synchroniser's first stage off the end of the chain
         set end [expr {[llength $order] - 1}]

@@ -91,6 +91,9 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_FLOW_SDC           = $(TOP_FLOW_DIR)/flow.sdc
 
 # Routing
+# The deinterleave and valid-flag wires cross up to 350 um in one cycle. Resistance-aware layer assignment
+# puts the timing-critical ones on the low-resistance M6 and M7, where repeated wire takes about 70 ps a 100 um.
+export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FEC_ROOT)/flow/common/connect.tcl
 export POST_DETAIL_ROUTE_TCL = $(FEC_ROOT)/flow/common/connect.tcl

@@ -68,8 +68,10 @@ proc rename_heads {first count} {
   }
 }
 
+# Each tile's clock enable register moves onto its gate's early branch after the tree is built (post_cts.tcl).
 set chain_file $::env(TOP_SCAN_CHAINS)
-scan::stitch -flops $core_flops -heads $heads -tails $tails -enable scan_en -file $chain_file.core
+scan::stitch -flops $core_flops -heads $heads -tails $tails -enable scan_en -file $chain_file.core \
+  -early {u_seq.clock_enable_copy*}
 rename_heads 16 10
 scan::stitch -flops $axi_flops -heads {scan_in[26]} -tails {u_scan_out_gate26.u_and/A} -enable scan_en \
   -file $chain_file.axi

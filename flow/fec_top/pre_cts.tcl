@@ -25,3 +25,14 @@ set violations [check_placement -verbose]
 if { $violations > 0 } {
   utl::error FLW 711 "$violations placement violations after moving the tile clock enable registers"
 }
+
+# Clock muxes held at their pins
+# Left free, the tree builder drags the core_clk mux about 264 um into the die towards the tree's root, and
+# every sink then waits for that wire.
+foreach mux {u_core_clk_mux.u_mux u_axi_clk_mux.u_mux} {
+  set instance [$design_block findInst $mux]
+  if { $instance == "NULL" } {
+    utl::error FLW 712 "no clock mux $mux"
+  }
+  $instance setPlacementStatus FIRM
+}

@@ -62,7 +62,7 @@ define top_stage
 endef
 
 .PHONY: top-views top-synth top-floorplan top-place top-grt top-upf top-upf-test top-timing top-image top-bumps
-.PHONY: top-bumps-check top-check-floorplan top-check-floorplan-test top-fec-off-check top-all
+.PHONY: top-bumps-check top-check-floorplan top-check-floorplan-test top-fec-off-check top-all top-eco
 
 top-views:
 	@for view in $(TOP_TILE_VIEWS); do \
@@ -165,14 +165,21 @@ TOP_ORFS_ROUTE = taskset -c $(TOP_ROUTE_CPUS) $(MAKE) --no-print-directory -C $(
 TOP_ROUTE_IN = $(TOP_STAMPS)/cts $(TOP_FLOW)/pre_global_route.tcl $(TOP_ROOT)/flow/common/connect.tcl
 
 top-route: top-cts
-	$(call top_stage,route,$(TOP_ROUTE_IN),$(TOP_ORFS) clean_route && $(TOP_ORFS_ROUTE) do-route,\
-		$(TOP_RESULTS)/5_route.odb)
+	$(call top_stage,route,$(TOP_ROUTE_IN),$(TOP_ORFS) clean_route && $(TOP_ORFS_ROUTE) do-route && \
+		cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb,$(TOP_RESULTS)/5_route_routed.odb)
+
+# Slew and hold repair on the extracted wires of the routed top, then incremental routing
+TOP_ECO_IN = $(TOP_STAMPS)/route $(TOP_FLOW)/eco.tcl $(TOP_SDC_FILES)
+
+top-eco: top-route
+	$(call top_stage,eco,$(TOP_ECO_IN),cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb && \
+		$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(TOP_RESULTS)/5_route.odb)
 
 # Fill, final reports and the GDS with the tiles' own
 TOP_TILE_GDS = $(TOP_ROOT)/build/fec_tile/results/asap7/fec_tile/base/6_final.gds
-TOP_FINAL_IN = $(TOP_STAMPS)/route $(TOP_TILE_GDS) $(TOP_FLOW)/layer_rc.tcl
+TOP_FINAL_IN = $(TOP_STAMPS)/eco $(TOP_TILE_GDS) $(TOP_FLOW)/layer_rc.tcl
 
-top-final: top-route
+top-final: top-eco
 	$(call top_stage,final,$(TOP_FINAL_IN),$(TOP_ORFS) clean_finish && $(TOP_ORFS_ROUTE) do-finish do-gds,\
 		$(TOP_RESULTS)/6_final.gds)
 

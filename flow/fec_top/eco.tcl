@@ -1,0 +1,81 @@
+# Routed ECO: slew and hold repair on extracted wires, then incremental routing
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_routed.odb 5_route.sdc
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Extracted parasitics
+# Repair at global route saw estimated wires. The routed ones are slower on the long nets across the tile row,
+# so the misses that remain are found and repaired on the extracted wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+proc eco_summary { label } {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  utl::info FLW 750 [format "ECO %s: %d slew and %d capacitance misses, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $label $slew $cap [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }]]
+}
+eco_summary before
+
+# Cells before the edits
+set block [ord::get_db_block]
+set before [dict create]
+foreach instance [$block getInsts] {
+  dict set before [$instance getName] [list [$instance getLocation] [[$instance getMaster] getName]]
+}
+
+# Edits
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# Nets of new, moved or resized cells lose their detailed wires and are routed again
+set touched {}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  set now [list [$instance getLocation] [[$instance getMaster] getName]]
+  if { [dict exists $before $name] && [dict get $before $name] == $now } {
+    continue
+  }
+  foreach term [$instance getITerms] {
+    set net [$term getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+utl::info FLW 751 "ECO: [dict size $touched] nets routed again"
+foreach net [dict values $touched] {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if { [env_var_exists_and_non_empty OR_SEED] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if { ![design_is_routed] } {
+  utl::error FLW 752 "ECO: nets left unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Result on wires extracted again
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_summary after
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
