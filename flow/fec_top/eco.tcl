@@ -13,6 +13,11 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Extracted parasitics
 # Repair at global route saw estimated wires. The routed ones are slower on the long nets across the tile row,
 # so the misses that remain are found and repaired on the extracted wires.
+# The technology LEF gives the cuts no resistance, so they take the values of the platform's setRC.tcl (ohms).
+# Without them the long nets' stacks count as shorts and their slew reads low.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
