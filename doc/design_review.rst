@@ -4,7 +4,8 @@ Design review
 
 The findings below were raised on the design as planned, before any RTL was written. Each was worked through a
 concrete case, and each fix is now part of *Receive FEC adapter (fec_top)* and *Interface*. R1 to R11 were found in
-the first pass, and S1 to S4 in a second pass after the fixes had changed the architecture. The last column names the bench run, script or sign-off check that covers the finding. Bench runs are
+the first pass, and S1 to S4 in a second pass after the fixes had changed the architecture. R12 to R18 come from
+the reports of the routed top of run top-r5 and from a reading of the plan as changed after it. The last column names the bench run, script or sign-off check that covers the finding. Bench runs are
 ``+test=NAME`` of ``tb/fec_top_tb.sv``.
 
 .. list-table::
@@ -21,12 +22,12 @@ the first pass, and S1 to S4 in a second pass after the fixes had changed the ar
        generated clock on a port gets no source latency, which leaves the divider's 40 to 170 ps out of timing. A
        one-cycle core event sampled on ``axi_clk`` is missed every other time.
      - high
-     - ``axi_clk`` is created on its port with a 0 to 150 ps source latency window and declared related to
-       ``core_clk``. A delay after ``u_axi_clk_mux`` brings the AXI sinks to the mean core arrival in the west
+     - ``axi_clk`` is created on its port and declared related to ``core_clk``. The divider's window is modelled
+       as R12 gives it. A delay after ``u_axi_clk_mux`` brings the AXI sinks to the mean core arrival in the west
        region. State that the core updates stays in the core domain, read data is registered beside the slave, and
        the counters sit in the west region.
-     - ``scripts/axi_skew.tcl`` (fails above 30 ps), ``scripts/flat_timing.tcl``, sign-off timing of ``fec_top`` in
-       ``func`` and ``fec_off`` at SS and FF
+     - sign-off timing of ``fec_top`` in ``func`` and ``fec_off`` at SS and FF, ``scripts/flat_timing.tcl``,
+       ``scripts/axi_skew.tcl`` (a measurement of the tree skew at the crossing registers, with no limit)
    * - R2. Scan moves the clamps and ``pwr_fec_en``. The sequencer's clamp and ``pwr_fec_en`` registers are on a
        chain, so shifting closes the clamps on about half the cycles, zeroing the tile ``scan_out`` bits, and
        toggles ``pwr_fec_en`` at up to 50 MHz. In functional mode an open clamp would pass an unreset tile flop to
@@ -102,7 +103,7 @@ the first pass, and S1 to S4 in a second pass after the fixes had changed the ar
        which drives the tile input clock gates, has only about 65 ps of slack at that share.
      - medium
      - The beat pins sit under the tile row, which keeps the wires within about 400 um. Long nets go on M6 or get
-       LVT repeaters, and ``in_valid`` has its own 400 ps budget.
+       LVT repeaters. ``in_valid`` had an earlier 400 ps budget of its own until R14.
      - placed timing of the top-to-tile paths at SS, ``scripts/flat_timing.tcl``
    * - S1. A core reset alone while the tiles are on reset the sequencer to OFF and dropped ``pwr_fec_en`` while
        the regulator's power-good was still high. A power-up request right after would pass the stale power-good
@@ -129,3 +130,56 @@ the first pass, and S1 to S4 in a second pass after the fixes had changed the ar
      - The balancing delay sits after the clock mux. The ``shift`` mode holds only ``scan_mode`` by case analysis
        and leaves ``scan_en`` free, so shift and capture are both timed.
      - sign-off timing of mode ``shift``, ``scripts/axi_skew.tcl``
+   * - R12. The ``axi_clk`` window was charged to launch and capture alike. With a 0 to 150 ps source latency on
+       ``axi_clk`` and the AXI port delays counted from it, hold took the early latency at the outside master and
+       the late one at the register, although both run on the same divided clock. 972 AXI inputs missed hold at
+       FF by up to 117.6 ps in run top-r5.
+     - high
+     - ``axi_clk`` gets a fixed 75 ps source latency, and the other 75 ps go into the uncertainty between
+       ``core_clk`` and ``axi_clk`` only, in both directions. OpenSTA uses an inter-clock uncertainty in place of
+       the clocks' own, so the SDC writes the totals, 102 ps for setup and 83 ps for hold. The 30 ps skew target at
+       the crossing registers is dropped, since sign-off times every crossing path.
+     - sign-off timing of ``fec_top`` in ``func`` and ``fec_off`` at SS and FF, with one path each way and the
+       worst AXI port path in the run record
+   * - R13. The eight ``phy_valid`` pins were ORed ahead of the valid-flag registers, a wire along the tile row
+       behind the 400 ps input budget. Setup missed by 145 ps at SS on 310 endpoints in run top-r5.
+     - high
+     - No logic stands between a ``phy_*`` pin and its edge-1 register. The OR of the eight registered flags is
+       formed after edge 1.
+     - sign-off slack of ``fec_top`` at SS, ``+test=mismatch`` and the other bench runs, mutants and equivalence
+       on the changed RTL
+   * - R14. Once the OR follows edge 1 it misses the tile's 400 ps ``in_valid`` budget. Module 0's flag lies
+       about 350 um from tile 7's pin, which at 70 ps per 100 um is 245 ps, and with the flop, the OR and the launch
+       skew about 410 ps, or 430 ps with the derate.
+     - high
+     - ``in_valid`` takes the 550 ps budget of ``in_data``, which crosses the same distance in the same cycle. The
+       tile's input clock gate is split into eight, one beside each group of 64 input registers, so that each gate
+       sits later on the tile's tree and its enable has more time. The flag wires are routed with
+       resistance-aware layer assignment.
+     - sign-off of ``fec_tile`` with the new budget, ``scripts/flat_timing.tcl`` in all modes at SS and FF
+   * - R15. With no logic ahead of edge 1, a silent module's registers keep beat n-1's bytes, and a plain
+       deinterleave would hand every codeword four stale symbols that a tile may "correct".
+     - medium
+     - The AND after edge 1, driven by the module's registered flag copies, zeroes those bytes. It has been in the
+       RTL since run top-r4.
+     - ``+test=mismatch`` against the model
+   * - R16. The tree builder's defaults gave the top's ``core_clk`` tree a mean arrival of 858 ps at SS over 10,469
+       sinks, dragged the clock mux 264 um into the die, and left port registers up to 86 ps from the mean against
+       44 ps (2,737 of 7,899 over).
+     - medium
+     - The mux is held at its pin. The tree is built by design: a trunk to a root near the middle of the south
+       band and a balanced branch per register bank, aiming at about 450 ps of insertion at SS.
+     - sign-off's clocks check of ``fec_top`` at every corner, and the tree report per bank at SS and FF
+   * - R17. The restated sizes did not add up. Eight tiles of 9,216 cells and the top's 42,504 make 116,232 cells
+       at synthesis, not the 152,000 first written, and the top's limit was not about twice its count.
+     - low
+     - The specification states about 116,000 cells at synthesis and about 152,000 placed instances with taps,
+       repeaters, hold buffers and trees. The ``cells`` limits are about twice the synthesis counts.
+     - sign-off's size check
+   * - R18. VDD_FEC dropped 2.28% at tile 7 and VDD 2.15% near the beat clock leaves in run top-r5, against the
+       top's 2.1%. With the tile's own 0.157%, VDD_FEC reaches 2.44% at workload power, over the 2.4% that the 3%
+       target at 1.25 times peak power leaves.
+     - high
+     - The drop is located along its path (bump feed, M9 and M8 mesh, stacks down to the tiles' M5 and their cuts)
+       and the grid is strengthened where it sits. The split of 0.3% for the tile and 2.1% for the top stays.
+     - sign-off's ``ir`` check at both levels and ``scripts/ir_maps.py`` for both rails
