@@ -26,6 +26,13 @@ read_sdc $::env(ABSTRACT_SDC)
 rename set_driving_cell {}
 rename abstract_set_driving_cell set_driving_cell
 
+# Edges at the pins
+# The model's checks are single values, taken at the edges set here. With ideal edges the top read the tile's
+# input setup about 50 ps better than flat timing did (run top-r5). The top brings its clock within the 60 ps
+# clock slew limit and repeats its long data wires, so the views take 60 ps at clk and 100 ps elsewhere.
+set_input_transition 100 [all_inputs]
+set_input_transition 60 [get_ports clk]
+
 set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
 if {[file exists $spef]} {
     read_spef $spef
