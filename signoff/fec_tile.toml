@@ -15,15 +15,22 @@ sdc = ["constraints/fec_tile/func.sdc"]
 name = "shift"
 sdc = ["constraints/fec_tile/shift.sdc"]
 
-# Partition budgets at the tile pins, from the top's cycle between its input registers and the tile
+# Partition budgets at the tile pins, from the top's cycle between its input registers and the tile. The
+# beat inputs and their valid OR arrive at least 30 ps after the mean, which the top's own hold repair keeps.
 [[timing.port]]
-name = ["in_data*", "tile_id*"]
+name = ["in_data*", "in_valid"]
+modes = ["func"]
+input_ns = [0.030, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["tile_id*"]
 modes = ["func"]
 input_ns = [0.0, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["in_valid", "rst_n"]
+name = ["rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
