@@ -140,7 +140,7 @@ fixed, with no stall and no backpressure. Edge k below is the rising edge of ``c
      - beat held in
    * - 1
      - ``u_beat_in``
-     - module registers, ``tile_in_valid``, mismatch bit, drop pulse
+     - module registers, valid flag copies, ``accept`` copies
      - cycle n+1
    * - 2
      - tile
@@ -183,7 +183,7 @@ flag and of ``accept`` (``status_copy``) gives the beat flags in the same cycle:
 first edge with the core reset released. The mismatch bit then passes four registers so that it meets the tile
 outputs at edge 6.
 
-The tile loads its input registers on ``in_valid`` through a clock gate. The data registers of all stages have no
+The tile loads its input registers on ``in_valid`` through eight clock gates, one for each group of 64. The data registers of all stages have no
 reset and load only with a valid beat, while all valid bits are reset. Stage 4 holds the match vector rather than
 the decision, because the decision was estimated to miss the cycle at SS once the scan flops are in.
 
@@ -228,10 +228,14 @@ Clocks
      - 10 ns (100 MHz)
      - tester, on a separate pin
 
-The SDC creates ``axi_clk`` on its own port, aligned with every second ``core_clk`` edge, with a source latency
-window of 0 to 150 ps for the outside divider. The two clocks are related, and the sign-off configuration declares
-them so. Paths between them are therefore ordinary timed paths, with no synchroniser. The window takes up to 150 ps
-from the one core cycle that an AXI-to-core path has, and core-to-AXI paths need 150 ps more hold margin than usual.
+The SDC creates ``axi_clk`` on its own port, aligned with every second ``core_clk`` edge. The outside divider's 0
+to 150 ps are split in two: a fixed source latency of 75 ps, the middle of the window, and 75 ps of uncertainty
+between ``core_clk`` and ``axi_clk`` only, in both directions. OpenSTA takes an inter-clock uncertainty in place of
+each clock's own, so the SDC writes the totals, 102 ps for setup and 83 ps for hold. The AXI master outside runs
+on the same divided clock, so the AXI ports see a fixed latency and pay nothing for the window. A latency window
+instead would be charged to launch and capture alike, and cost those ports about 150 ps of hold. The two clocks are
+related, and the sign-off configuration declares them so. Paths between them are ordinary timed paths, with no
+synchroniser.
 
 Clock structure
 ---------------
@@ -645,11 +649,19 @@ for setup and 8 ps for hold. Port budgets count from the mean clock arrival at t
      - wires up to about 400 um on M6 (about 70 ps per 100 um repeated) or LVT repeaters on M4, and 312 ps inside
        the tile
    * - tile ``in_valid``
+     - arrives 550 ps after the clock, at least 30 ps after it
+     - as ``in_data``, because the OR of the flag copies crosses the same distance. Each group of 64 input
+       registers has its own clock gate, late enough on the tile's tree to take the enable.
+   * - tile ``in_data``, minimum
+     - at least 30 ps after the clock at the tile pins
+     - the top's register and wire delay every beat input. The top's hold repair covers the few that arrive
+       earlier, so the tile needs no hold buffer on them.
+   * - tile ``rst_n``
      - arrives 400 ps after the clock
-     - earlier than the data because it drives the input clock gates
-   * - tile ``rst_n``, ``tile_id``
-     - arrive 550 ps after the clock
-     - as ``in_data`` (``tile_id`` is a strap)
+     - earlier than the data because it drives the flag registers' clock gate
+   * - tile ``tile_id``
+     - arrives 550 ps after the clock
+     - as ``in_data``, a strap
    * - tile ``out_*``
      - valid 250 ps after the clock at the tile pins
      - 612 ps in the top for the clamp, the wire north and the stream register
