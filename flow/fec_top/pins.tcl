@@ -67,20 +67,18 @@ set horizontal_layers {M4 M6}
 
 # Beats from the PHY, south edge
 # Module m takes one eighth of the tile row, module 0 at the west end. The row is the eight tile pitches less
-# one nominal 10 um channel (155 to 545 um). Every valid bit feeds the OR of all eight within the first cycle,
-# so each sits at the end of its module's share nearest the middle of the row.
+# one nominal 10 um channel (155 to 545 um). Each valid bit enables the eight clock gates spread along its
+# module's registers, so it sits in the middle of its module's share.
 set row_west [expr { $plan::tile_first_centre - $plan::tile_pitch / 2 + 5.0 }]
 set row_east [expr { $plan::tile_first_centre + ($plan::tile_count - 0.5) * $plan::tile_pitch - 5.0 }]
 set share [expr { ($row_east - $row_west) / 8 }]
 for { set module 0 } { $module < 8 } { incr module } {
   set names {}
   for { set bit 0 } { $bit < 512 } { incr bit } {
+    if { $bit == 256 } {
+      lappend names [port "phy_valid\[$module\]"]
+    }
     lappend names [port "phy_data\[[expr { 512 * $module + $bit }]\]"]
-  }
-  if { $module < 4 } {
-    lappend names [port "phy_valid\[$module\]"]
-  } else {
-    set names [linsert $names 0 [port "phy_valid\[$module\]"]]
   }
   set low [expr { $row_west + $module * $share }]
   set step [spread $names south $low [expr { $low + $share }] $vertical_layers]

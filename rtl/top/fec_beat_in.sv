@@ -31,21 +31,25 @@ module fec_beat_in #(
 
     // Module registers
     // No logic stands between a phy_* pin and its register, since the pins leave no time for a wire along the
-    // tile row. The gate opens on the module's own valid bit, and the flags load every cycle.
+    // tile row. Each group of 64 registers has its own gate, on the module's own valid bit, because a gate for
+    // all 512 sits so far ahead of them on the tree that its enable misses setup. The flags load every cycle.
     for (genvar m = 0; m < 8; m++) begin : module_slice
-        logic         gated_clk;
         logic [511:0] slice_data;
         logic [7:0]   slice_valid;
 
-        fec_clock_gate u_clock_gate (
-            .clk         (clk),
-            .enable      (phy_valid[m]),
-            .test_enable (scan_mode),
-            .gated_clk   (gated_clk)
-        );
+        for (genvar g = 0; g < 8; g++) begin : group
+            logic gated_clk;
 
-        always_ff @(posedge gated_clk) begin
-            slice_data <= phy_data[512*m +: 512];
+            fec_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (phy_valid[m]),
+                .test_enable (scan_mode),
+                .gated_clk   (gated_clk)
+            );
+
+            always_ff @(posedge gated_clk) begin
+                slice_data[64*g +: 64] <= phy_data[512*m + 64*g +: 64];
+            end
         end
 
         // Copy t masks the 64 bits of this module that tile t takes (see fec_deinterleave) and joins tile t's
