@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import json
+import math
 import re
 import sys
 import tomllib
@@ -23,7 +25,14 @@ OPTIONAL_COLUMNS = {
     "layer": ("layer",),
     "instance": ("instance", "inst", "node"),
 }
-MAPS = [("fec_top", "VDD"), ("fec_top", "VDD_FEC"), ("fec_tile", "VDD")]
+MAPS = [("fec_top", "VDD"), ("fec_top", "VDD_FEC"), ("fec_top", "VSS"), ("fec_tile", "VDD"), ("fec_tile", "VSS")]
+
+# A ground net's drop is its rise above 0 V, as a share of the supply
+GROUND_NETS = {"VSS"}
+
+# The specification sets the drop limit at 1.25 times peak power, and the peak workload is the run that signoff
+# measures power on.
+PEAK_MARGIN = 1.25
 
 # Blue through green and yellow to red, from no drop to the map's worst
 RAMP = np.array([[48, 18, 59], [40, 110, 220], [30, 190, 160], [160, 220, 60], [250, 185, 40], [200, 30, 20]],
@@ -34,9 +43,10 @@ BUMP = (255, 255, 255)
 WORST = (255, 0, 255)
 MAX_WIDTH = 1600
 MAX_HEIGHT = 800
-LEGEND_HEIGHT = 40
+TEXT_SCALE = 2
+LINE_HEIGHT = 9 * TEXT_SCALE
 
-# 5 by 7 glyphs for the legend, one string a row
+# 5 by 7 glyphs, one string a row
 GLYPHS = {
     "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
     "1": ["00100", "01100", "00100", "00100", "00100", "00100", "01110"],
@@ -48,9 +58,44 @@ GLYPHS = {
     "7": ["11111", "00001", "00010", "00100", "01000", "01000", "01000"],
     "8": ["01110", "10001", "10001", "01110", "10001", "10001", "01110"],
     "9": ["01110", "10001", "10001", "01111", "00001", "00010", "01100"],
-    ".": ["00000", "00000", "00000", "00000", "00000", "01100", "01100"],
-    "m": ["00000", "00000", "11010", "10101", "10101", "10101", "10101"],
+    "A": ["01110", "10001", "10001", "11111", "10001", "10001", "10001"],
+    "B": ["11110", "10001", "10001", "11110", "10001", "10001", "11110"],
+    "C": ["01110", "10001", "10000", "10000", "10000", "10001", "01110"],
+    "D": ["11110", "10001", "10001", "10001", "10001", "10001", "11110"],
+    "E": ["11111", "10000", "10000", "11110", "10000", "10000", "11111"],
+    "F": ["11111", "10000", "10000", "11110", "10000", "10000", "10000"],
+    "G": ["01110", "10001", "10000", "10111", "10001", "10001", "01111"],
+    "H": ["10001", "10001", "10001", "11111", "10001", "10001", "10001"],
+    "I": ["01110", "00100", "00100", "00100", "00100", "00100", "01110"],
+    "K": ["10001", "10010", "10100", "11000", "10100", "10010", "10001"],
+    "L": ["10000", "10000", "10000", "10000", "10000", "10000", "11111"],
+    "M": ["10001", "11011", "10101", "10101", "10001", "10001", "10001"],
+    "N": ["10001", "10001", "11001", "10101", "10011", "10001", "10001"],
+    "O": ["01110", "10001", "10001", "10001", "10001", "10001", "01110"],
+    "P": ["11110", "10001", "10001", "11110", "10000", "10000", "10000"],
+    "R": ["11110", "10001", "10001", "11110", "10100", "10010", "10001"],
+    "S": ["01111", "10000", "10000", "01110", "00001", "00001", "11110"],
+    "T": ["11111", "00100", "00100", "00100", "00100", "00100", "00100"],
+    "U": ["10001", "10001", "10001", "10001", "10001", "10001", "01110"],
     "V": ["10001", "10001", "10001", "10001", "10001", "01010", "00100"],
+    "W": ["10001", "10001", "10001", "10101", "10101", "10101", "01010"],
+    "X": ["10001", "10001", "01010", "00100", "01010", "10001", "10001"],
+    "Y": ["10001", "10001", "01010", "00100", "00100", "00100", "00100"],
+    "Z": ["11111", "00001", "00010", "00100", "01000", "10000", "11111"],
+    "m": ["00000", "00000", "11010", "10101", "10101", "10101", "10101"],
+    "u": ["00000", "00000", "10001", "10001", "10001", "10011", "01101"],
+    "x": ["00000", "00000", "10001", "01010", "00100", "01010", "10001"],
+    ".": ["00000", "00000", "00000", "00000", "00000", "01100", "01100"],
+    ",": ["00000", "00000", "00000", "00000", "01100", "00100", "01000"],
+    ":": ["00000", "01100", "01100", "00000", "01100", "01100", "00000"],
+    "%": ["11001", "11010", "00010", "00100", "01000", "01011", "10011"],
+    "[": ["01110", "01000", "01000", "01000", "01000", "01000", "01110"],
+    "]": ["01110", "00010", "00010", "00010", "00010", "00010", "01110"],
+    "(": ["00010", "00100", "01000", "01000", "01000", "00100", "00010"],
+    ")": ["01000", "00100", "00010", "00010", "00010", "00100", "01000"],
+    "-": ["00000", "00000", "00000", "11111", "00000", "00000", "00000"],
+    "_": ["00000", "00000", "00000", "00000", "00000", "00000", "11111"],
+    "/": ["00001", "00010", "00010", "00100", "01000", "01000", "10000"],
     " ": ["00000"] * 7,
 }
 
@@ -98,20 +143,28 @@ def read_voltages(path):
     return {column: np.array(data) for column, data in values.items()}, labels
 
 
-def die_outline(level, run):
-    """Die polygon in um: the DIEAREA of signoff's layout, else the level's DIE_AREA setting or its LEF size."""
+def read_def(level, run):
+    """Die polygon in um and the placed instances of signoff's layout, else the outline from the level's setup."""
     definition = run / "layout" / "final.def"
     if definition.is_file():
         text = definition.read_text(errors="replace")
         units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
         area = re.search(r"^DIEAREA\s+(.*?);", text, re.M | re.S)
         if units and area:
-            points = [(float(x) / float(units.group(1)), float(y) / float(units.group(1)))
+            scale = float(units.group(1))
+            points = [(float(x) / scale, float(y) / scale)
                       for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area.group(1))]
             if len(points) == 2:
                 (x0, y0), (x1, y1) = points
                 points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
-            return points, str(definition)
+            placed = {}
+            components = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+            if components:
+                for name, master, x, y, orient in re.findall(
+                        r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                        components.group(1), re.M):
+                    placed[name.replace("\\", "")] = (master, float(x) / scale, float(y) / scale, orient)
+            return points, placed, str(definition)
     config = ROOT / "flow" / level / "config.mk"
     if config.is_file():
         match = re.search(r"^export\s+DIE_AREA\s*=\s*(.+)$", config.read_text(), re.M)
@@ -121,13 +174,13 @@ def die_outline(level, run):
             if len(points) == 2:
                 (x0, y0), (x1, y1) = points
                 points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
-            return points, str(config.relative_to(ROOT))
+            return points, {}, str(config.relative_to(ROOT))
     abstract = ROOT / "build" / level / "abstract" / f"{level}.lef"
     if abstract.is_file():
         size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", abstract.read_text(), re.M)
         if size:
             width, height = float(size.group(1)), float(size.group(2))
-            return [(0.0, 0.0), (width, 0.0), (width, height), (0.0, height)], str(abstract.relative_to(ROOT))
+            return [(0.0, 0.0), (width, 0.0), (width, height), (0.0, height)], {}, str(abstract.relative_to(ROOT))
     raise Failure(f"no die outline of {level}: no {definition}, DIE_AREA in {config} or {abstract}")
 
 
@@ -141,6 +194,35 @@ def bump_sources(path, net):
     return [(float(x), float(y)) for _, x, y in sources[net]]
 
 
+def signoff_results(run, net):
+    """Supply (V), worst drop (%) with its rounding, worst place and power (mW) of signoff's report."""
+    report = run / "report.json"
+    if not report.is_file():
+        raise Failure(f"missing {report}")
+    try:
+        data = json.loads(report.read_text())
+        checks = data["checks"]
+        items = {item["name"]: item["text"] for item in checks["ir"]["items"]}
+        power_mw = float(data["figures"]["power_mw"])
+    except (ValueError, KeyError, TypeError) as error:
+        raise Failure(f"{report}: no ir items or power figure ({error})")
+    if f"drop/{net}" not in items:
+        raise Failure(f"{report} has no ir item drop/{net}")
+    text = items[f"drop/{net}"]
+    match = re.match(r"\s*([\d.]+)\s*%.*?\bmV at\s+(.*)$", text)
+    if not match:
+        raise Failure(f"{report}: cannot read drop/{net} '{text}'")
+    digits = match.group(1).split(".")[1] if "." in match.group(1) else ""
+    supply = None
+    script = run / "ir" / f"{net}.tcl"
+    if script.is_file():
+        volts = re.search(r'^set ::so::volts "([\d.]+)"', script.read_text(errors="replace"), re.M)
+        if volts:
+            supply = float(volts.group(1))
+    return {"percent": float(match.group(1)), "rounding": 0.5 * 10 ** -len(digits), "place": match.group(2),
+            "supply": supply, "power_mw": power_mw, "report": report}
+
+
 def colour(fraction):
     position = np.clip(fraction, 0.0, 1.0) * (len(RAMP) - 1)
     low = np.floor(position).astype(int).clip(0, len(RAMP) - 2)
@@ -148,15 +230,17 @@ def colour(fraction):
     return (RAMP[low] * (1 - weight) + RAMP[low + 1] * weight).astype(np.uint8)
 
 
-def draw_text(image, text, left, top, scale=2):
+def draw_text(image, text, left, top, scale=TEXT_SCALE):
     for offset, character in enumerate(text):
-        glyph = GLYPHS[character]
+        glyph = GLYPHS.get(character, GLYPHS.get(character.upper(), GLYPHS[" "]))
         for row, bits in enumerate(glyph):
             for column, bit in enumerate(bits):
                 if bit == "1":
                     x = left + (offset * 6 + column) * scale
                     y = top + row * scale
-                    image[y:y + scale, x:x + scale] = OUTLINE
+                    if x + scale <= image.shape[1] and y + scale <= image.shape[0]:
+                        image[y:y + scale, x:x + scale] = OUTLINE
+    return left + len(text) * 6 * scale
 
 
 def draw_line(image, start, end):
@@ -183,29 +267,66 @@ def write_png(path, image):
                      + chunk(b"IEND", b""))
 
 
-def draw_map(nodes, drop_mv, outline, bumps, worst_index, path):
+def footprints(labels, placed, macros):
+    """Box (x0, y0, x1, y1) in um of each node on a hardened block, None for a node on a cell."""
+    boxes = [None] * len(labels.get("instance", []))
+    for index, name in enumerate(labels.get("instance", [])):
+        entry = placed.get(name.replace("\\", ""))
+        if entry and entry[0] in macros:
+            width, height = macros[entry[0]]
+            if entry[3] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes[index] = (entry[1], entry[2], entry[1] + width, entry[2] + height)
+    return boxes
+
+
+def draw_map(nodes, drop_mv, boxes, outline, bumps, worst_index, notes, supply, path):
     xs = [x for x, _ in outline]
     ys = [y for _, y in outline]
     left, bottom, width, height = min(xs), min(ys), max(xs) - min(xs), max(ys) - min(ys)
     scale = min(MAX_WIDTH / width, MAX_HEIGHT / height)
     pixels_x, pixels_y = int(np.ceil(width * scale)) + 1, int(np.ceil(height * scale)) + 1
-
-    # Nodes binned to blocks of about four nodes, each block showing its worst drop
-    block_um = max(1.0 / scale, 2.0 * np.sqrt(width * height / len(drop_mv)))
-    block = max(1, int(round(block_um * scale)))
-    columns = (np.clip((nodes["x"] - left) * scale, 0, pixels_x - 1) // block).astype(int)
-    rows = (np.clip((nodes["y"] - bottom) * scale, 0, pixels_y - 1) // block).astype(int)
-    grid = np.full(((pixels_y // block) + 1, (pixels_x // block) + 1), -1.0)
-    np.maximum.at(grid, (rows, columns), drop_mv)
     worst = float(drop_mv.max())
-    blocks = np.where(grid[..., None] >= 0, colour(grid / worst if worst > 0 else grid * 0), np.uint8(EMPTY))
-    picture = np.repeat(np.repeat(blocks, block, axis=0), block, axis=1)[:pixels_y, :pixels_x][::-1]
+    fraction = drop_mv / worst if worst > 0 else drop_mv * 0
+
+    # Cell nodes binned to blocks of about four nodes of their own area, each block showing its worst drop
+    cells = np.array([box is None for box in boxes]) if boxes else np.ones(len(drop_mv), dtype=bool)
+    grid = np.full((pixels_y, pixels_x), -1.0)
+    if cells.any():
+        spread = max((nodes["x"][cells].max() - nodes["x"][cells].min()) * (nodes["y"][cells].max()
+                     - nodes["y"][cells].min()), 1.0)
+        block = max(1, int(round(max(1.0 / scale, 2.0 * np.sqrt(spread / cells.sum())) * scale)))
+        columns = (np.clip((nodes["x"][cells] - left) * scale, 0, pixels_x - 1) // block).astype(int)
+        rows = (np.clip((nodes["y"][cells] - bottom) * scale, 0, pixels_y - 1) // block).astype(int)
+        coarse = np.full(((pixels_y // block) + 1, (pixels_x // block) + 1), -1.0)
+        np.maximum.at(coarse, (rows, columns), fraction[cells])
+
+        # Close one-block gaps between filled blocks, left by sparse rows, without growing past the rail's edge
+        for axis in (0, 1):
+            before, after = np.roll(coarse, 1, axis), np.roll(coarse, -1, axis)
+            gap = (coarse < 0) & (before >= 0) & (after >= 0)
+            coarse[gap] = np.maximum(before, after)[gap]
+        grid = np.repeat(np.repeat(coarse, block, axis=0), block, axis=1)[:pixels_y, :pixels_x]
+
+    # Hardened blocks drawn over their own footprint
+    for index, box in enumerate(boxes):
+        if box is not None:
+            x0, x1 = (int(round((value - left) * scale)) for value in (box[0], box[2]))
+            y0, y1 = (int(round((value - bottom) * scale)) for value in (box[1], box[3]))
+            area = grid[max(0, y0):min(pixels_y, y1), max(0, x0):min(pixels_x, x1)]
+            np.maximum(area, fraction[index], out=area)
+
+    picture = np.where(grid[..., None] >= 0, colour(grid), np.uint8(EMPTY))[::-1].copy()
 
     def pixel(x, y):
         return (x - left) * scale, pixels_y - 1 - (y - bottom) * scale
 
     for start, end in zip(outline, outline[1:] + outline[:1]):
         draw_line(picture, pixel(*start), pixel(*end))
+    for box in set(box for box in boxes if box is not None):
+        corners = [(box[0], box[1]), (box[2], box[1]), (box[2], box[3]), (box[0], box[3])]
+        for start, end in zip(corners, corners[1:] + corners[:1]):
+            draw_line(picture, pixel(*start), pixel(*end))
     for x, y in bumps:
         column, row = (int(round(value)) for value in pixel(x, y))
         picture[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = BUMP
@@ -216,12 +337,17 @@ def draw_map(nodes, drop_mv, outline, bumps, worst_index, path):
             if 0 <= y < pixels_y and 0 <= x < pixels_x:
                 picture[y, x] = WORST
 
-    # Legend: the ramp from 0 mV to the worst drop
-    legend = np.full((LEGEND_HEIGHT, pixels_x, 3), 255, dtype=np.uint8)
-    bar_width = min(400, pixels_x - 160)
-    legend[6:20, 50:50 + bar_width] = colour(np.linspace(0, 1, bar_width))[None, :, :]
-    draw_text(legend, "0 mV", 2, 6)
-    draw_text(legend, f"{worst:.1f} mV", 56 + bar_width, 6)
+    # Legend: the ramp from no drop to the worst, in mV and in % of the supply, then the notes
+    text_width = max([len(note) for note in notes] + [60]) * 6 * TEXT_SCALE + 8
+    legend = np.full((LINE_HEIGHT * (2 + len(notes)) + 8, max(pixels_x, 900, text_width), 3), 255, dtype=np.uint8)
+    start = draw_text(legend, "0 mV 0%", 4, 6) + 8
+    bar_width = min(400, legend.shape[1] - start - 260)
+    legend[6:6 + 7 * TEXT_SCALE, start:start + bar_width] = colour(np.linspace(0, 1, bar_width))[None, :, :]
+    draw_text(legend, f"{worst:.2f} mV {100 * worst / (1000 * supply):.2f}%", start + bar_width + 8, 6)
+    for line, note in enumerate(notes, 1):
+        draw_text(legend, note, 4, 6 + LINE_HEIGHT * line)
+    if legend.shape[1] > pixels_x:
+        picture = np.concatenate([picture, np.full((pixels_y, legend.shape[1] - pixels_x, 3), 255, np.uint8)], 1)
     write_png(path, np.concatenate([picture, legend]))
 
 
@@ -230,25 +356,61 @@ def main():
     parser.add_argument("--top", default=ROOT / "build/signoff/fec_top", help="signoff's run folder of fec_top")
     parser.add_argument("--tile", default=ROOT / "build/signoff/fec_tile", help="signoff's run folder of fec_tile")
     parser.add_argument("--bumps", default=ROOT / "flow/fec_top/bump_sources.toml")
-    parser.add_argument("--supply", type=float, default=0.70, help="supply voltage of the ir corner (V)")
+    parser.add_argument("--supply", type=float, default=0.70,
+                        help="supply voltage (V) where signoff's ir script does not give it")
+    parser.add_argument("--peak-mw", type=float, action="append", default=[], metavar="LEVEL=MW",
+                        help="peak power of a level when it is not the power of signoff's workload run")
     parser.add_argument("--output", default=ROOT / "runs/img")
     args = parser.parse_args()
 
     runs = {"fec_top": Path(args.top), "fec_tile": Path(args.tile)}
     failures = []
+    layouts = {}
     for level, net in MAPS:
         csv_path = runs[level] / "ir" / f"{net}.voltage.csv"
         image = Path(args.output) / (f"ir_{net}.png" if level == "fec_top" else f"ir_{level}_{net}.png")
         try:
             nodes, labels = read_voltages(csv_path)
-            outline, outline_source = die_outline(level, runs[level])
+            signoff = signoff_results(runs[level], net)
+            supply = signoff["supply"] or args.supply
+            if level not in layouts:
+                layouts[level] = read_def(level, runs[level])
+            outline, placed, outline_source = layouts[level]
+            macros = {}
+            for other, run in runs.items():
+                if other != level and any(entry[0] == other for entry in placed.values()):
+                    if other not in layouts:
+                        layouts[other] = read_def(other, run)
+                    points = layouts[other][0]
+                    macros[other] = (max(x for x, _ in points) - min(x for x, _ in points),
+                                     max(y for _, y in points) - min(y for _, y in points))
+            boxes = footprints(labels, placed, macros)
             bumps = bump_sources(Path(args.bumps), net) if level == "fec_top" else []
-            drop_mv = (args.supply - nodes["voltage"]) * 1000.0
+            if net in GROUND_NETS:
+                drop_mv = nodes["voltage"] * 1000.0
+            else:
+                drop_mv = (supply - nodes["voltage"]) * 1000.0
             if drop_mv.min() < -0.5:
                 raise Failure(f"{csv_path}: a node reads {nodes['voltage'].max():.4f} V, above the "
-                              f"{args.supply} V supply (give --supply)")
+                              f"{supply} V supply (give --supply)")
             worst_index = int(np.argmax(drop_mv))
-            draw_map(nodes, drop_mv, outline, bumps, worst_index, image)
+            worst_percent = 100 * drop_mv[worst_index] / (1000 * supply)
+            if abs(worst_percent - signoff["percent"]) > signoff["rounding"] + 1e-6:
+                raise Failure(f"worst drop {worst_percent:.4f}% of {csv_path.name} is not signoff's "
+                              f"{signoff['percent']}% ({signoff['report']})")
+
+            peaks = dict(entry.split("=", 1) for entry in args.peak_mw)
+            peak_mw = float(peaks[level]) if level in peaks else signoff["power_mw"]
+            peak_source = "given" if level in peaks else f"power_mw of {signoff['report']}"
+            ratio = PEAK_MARGIN * peak_mw / signoff["power_mw"]
+            scaled_mv = drop_mv[worst_index] * ratio
+            notes = [f"{level.upper()} {net}, SIGNOFF IR AT {signoff['power_mw']:.1f} mW: WORST "
+                     f"{drop_mv[worst_index]:.2f} mV {worst_percent:.2f}% AT {signoff['place'].upper()}",
+                     f"AT 1.25 x PEAK POWER ({PEAK_MARGIN * peak_mw:.1f} mW): {scaled_mv:.2f} mV "
+                     f"{scaled_mv / (10 * supply):.2f}%"]
+            if any(box is not None for box in boxes):
+                notes.append("A HARDENED BLOCK IS DRAWN OVER ITS FOOTPRINT WITH THE DROP AT ITS PIN NODE")
+            draw_map(nodes, drop_mv, boxes, outline, bumps, worst_index, notes, supply, image)
         except Failure as failure:
             failures.append(str(failure))
             print(f"ir_maps: {level} {net}: FAIL {failure}")
@@ -257,10 +419,11 @@ def main():
         for column in ("layer", "instance"):
             if column in labels and labels[column][worst_index]:
                 place += f" {column} {labels[column][worst_index]}"
-        print(f"ir_maps: {level} {net}: worst static drop {drop_mv[worst_index]:.2f} mV "
-              f"({100 * drop_mv[worst_index] / (1000 * args.supply):.2f}% of {args.supply} V) at {place}; "
-              f"mean {drop_mv.mean():.2f} mV over {len(drop_mv)} nodes; outline from {outline_source}"
-              f"{f', {len(bumps)} feed points marked' if bumps else ''}; map {image}")
+        print(f"ir_maps: {level} {net}: worst static drop {drop_mv[worst_index]:.3f} mV "
+              f"({worst_percent:.4f}% of {supply} V) at {place}, signoff {signoff['percent']}% at "
+              f"{signoff['place']}; mean {drop_mv.mean():.2f} mV over {len(drop_mv)} nodes; at 1.25 x peak "
+              f"{scaled_mv:.2f} mV ({scaled_mv / (10 * supply):.2f}%), peak {peak_mw:.2f} mW from {peak_source}; "
+              f"outline from {outline_source}{f', {len(bumps)} feed points marked' if bumps else ''}; map {image}")
 
     if failures:
         print(f"IR_MAPS FAIL: {len(failures)} of {len(MAPS)} maps not drawn")

@@ -56,24 +56,31 @@ proc mesh_offset {position origin} {
 set core [$block getCoreArea]
 set core_x [expr { [$core xMin] / double($dbu) }]
 set core_y [expr { [$core yMin] / double($dbu) }]
-set width $plan::mesh_width
+# Mesh straps are 1.92 um wide, not the 1.6 um of plan.tcl, since at 1.6 um the static drop on VDD and VDD_FEC
+# was over its limit. They keep their centres, so the bump feed points stay on them. The deck allows up to 2 um
+# on M8 and M9 (M8.W.5).
+set width 1.92
 set pitch $plan::mesh_pitch
 set spacing [format %.3f [expr { $plan::mesh_power_offset - $plan::mesh_ground_offset - $width }]]
 
 # Top grid
 # Rails on M1 and M2, thin M5 straps up to the mesh, and the M8 and M9 mesh. The M5 to M8 stacks are kept two
 # cuts tall so that their M6 pads leave most M6 tracks under a strap to the crossing signals.
+# The M5 straps are 0.216 um wide, the next width the kit allows after 0.12 um, so that each stack holds two
+# columns of cuts instead of one. The pads grow only along the M6 tracks, so no more tracks are lost. A third
+# column would fit, but its middle V6 cut touches neither edge of the M7 pad, which the kit's deck flags
+# (V6.M7.AUX.2). The M2 to M5 vias are held at three columns to keep their M3 pads narrow.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 5.184 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width $width -spacing $spacing -pitch $pitch -starts_with GROUND \
   -offset [mesh_offset $plan::mesh_ground_offset $core_y]
 add_pdn_stripe -grid top -layer M9 -width $width -spacing $spacing -pitch $pitch -starts_with GROUND \
   -offset [mesh_offset $plan::mesh_ground_offset $core_x]
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid top -layers {M2 M5} -max_columns 3
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tile row grid
@@ -85,8 +92,9 @@ add_pdn_stripe -grid tile_row -layer M9 -width $width -spacing $spacing -pitch $
 add_pdn_connect -grid tile_row -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
-# The mesh joins each tile's M5 supply straps through stacked vias under every M8 strap. As in the top grid the
-# stacks are two cuts tall: a full-height stack leaves an M6 pad taller than the deck's maximum M6 width, and
-# two rows under every strap block fewer M6 tracks over the tiles than full stacks under every third.
+# The mesh joins each tile's M5 supply straps through stacked vias under every M8 strap. The tile's straps are
+# 0.12 um wide and take one column of cuts, so the stacks are four rows tall. Their M6 pads (0.288 um) stay
+# under the deck's maximum M6 width of 0.64 um, and they block about six of the 1,250 M6 tracks over the tiles
+# under each strap, where the signals crossing the tiles on M6 need fewer than 30.
 define_pdn_grid -name tiles -macro -cells fec_tile -voltage_domains TILE_ROW -halo {0 0 0 0}
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
