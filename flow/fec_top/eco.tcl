@@ -1,4 +1,4 @@
-# Routed ECO: slew and hold repair on extracted wires, then incremental routing
+# Routed ECO: slew and capacitance repair on extracted wires, then incremental routing
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_routed.odb 5_route.sdc
@@ -8,7 +8,6 @@ set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Extracted parasitics
 # Repair at global route saw estimated wires. The routed ones are slower on the long nets across the tile row,
@@ -18,8 +17,15 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
+# Timing sees the extracted wires only once they are read back as SPEF.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc extract_wires {} {
+  set spef $::env(RESULTS_DIR)/5_route_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+extract_wires
 
 proc eco_summary { label } {
   set slew [sta::max_slew_violation_count]
@@ -37,10 +43,11 @@ foreach instance [$block getInsts] {
 }
 
 # Edits
+# Hold is repaired after the tree and at global route. On run top-r5's routed database hold repair here went
+# past 1,300 rounds on one scan input (-30 ps) without inserting a buffer, so it is left out.
 remove_fillers
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 
@@ -81,6 +88,6 @@ global_connect
 check_placement -verbose
 
 # Result on wires extracted again
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_wires
 eco_summary after
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
