@@ -177,6 +177,7 @@ tile-check-floorplan-test:
 
 # fec_top
 -include flow/fec_top/top.mk
+-include flow/handoff.mk
 
 # Picture of the routed tile
 .PHONY: tile-image-final

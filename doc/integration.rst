@@ -2,42 +2,66 @@
 Integration notes
 =================
 
-``fec_top`` is one receive FEC adapter of a die-to-die port, an L-shaped block of 800 by 200 um less a 133.3 by 80
-um notch in the south-east corner for the PHY's clock-forwarding block. It abuts the eight PHY modules on its south
-edge, sends the corrected stream from its north edge, and has its control, clock, reset, regulator and test pins on
-its west edge. The eight tiles inside are hardened once and sit on a switchable supply. The design and its floorplan
-are in *Receive FEC adapter (fec_top)*, and the ports and registers in *Interface*.
+``fec_top`` is the receive FEC adapter of one die-to-die port. It takes a 4,096-bit beat from the eight PHY modules
+on its south edge in every ``core_clk`` cycle and sends the corrected 3,712-bit stream out of its north edge six
+cycles later. Software reaches it over AXI4-Lite on the west edge, where the block also asks the board regulator
+for the switchable supply VDD_FEC and takes its test pins. Eight hardened ``fec_tile`` instances inside decode the
+codewords on VDD_FEC, and the rest of the block runs on the always-on VDD. The design is described in *Receive FEC
+adapter (fec_top)* and the ports and registers in *Interface*. These notes give what the team placing the block
+needs, with each figure taken from a named run. Run top-r5 built both levels with ``make signoff`` from a clean
+checkout, and unless stated otherwise the figures below are from it. The block is not signed off yet (see Open
+items).
 
-Deliverables
-============
+Outline and pins
+================
 
-The Makefile builds these views from a clean checkout.
+The block is an L, 800 by 200 um less a notch of 133.28 by 80 um in its south-east corner that the PHY's
+clock-forwarding block fills. Its corners, from the DIEAREA of the final DEF of run top-r5, are (0, 0), (0, 200),
+(800, 200), (800, 80), (666.72, 80) and (666.72, 0) um. The tiles sit in one row from x = 155 to 545 um and
+y = 50 to 130 um. Signals use M1 to M7, and M8 and M9 carry the supply mesh.
+
+Every signal pin is on the west, north or south edge, and none is on the east edge or in the notch. The table is
+taken from the final DEF of run top-r5 by ``scripts/handoff.py``, which writes every pin with its layer and
+position into the hand-off folder (``pins/fec_top_pins.tsv``). Positions run along the edge, in um from the
+south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 10 34 8 18 30
 
-   * - view
-     - contents
-   * - tile abstract
-     - ``fec_tile.lef`` (outline, pins on M3 and M5, supply pins ``VDD`` and ``VSS`` as M5 straps) and
-       ``fec_tile_SS.lib``, ``fec_tile_TT.lib``, ``fec_tile_FF.lib``, one corner per file
-   * - GDS
-     - ``fec_tile`` and ``fec_top``
-   * - UPF
-     - PD_TOP and PD_TILE with their supplies, power states and the clamps as parent-side isolation
-   * - netlists
-     - final Verilog of both levels with the scan chains stitched, and the order of each chain
-   * - SPEF
-     - both levels at each corner
-   * - SDC
-     - ``fec_top`` in ``func``, ``fec_off`` and ``shift``, ``fec_tile`` in ``func`` and ``shift``
-   * - IR maps
-     - static drop on VDD and VDD_FEC, drawn by ``scripts/ir_maps.py`` from the sign-off ``ir`` results
+   * - side
+     - ports
+     - pins
+     - layers
+     - position
+   * - south
+     - ``phy_data``, ``phy_valid``
+     - 4,104
+     - M3, M5 and M7, 1,368 each
+     - x = 155.1 to 545.0, module m from x = 155 + 48.75m
+   * - north
+     - ``rx_data``, ``rx_poison``, ``rx_valid``
+     - 3,729
+     - M3 and M5, 1,248 each, and M7, 1,233
+     - x = 150.1 to 549.9, codeword c above tile c div 2
+   * - west
+     - scan ports
+     - 57
+     - M4 and M6
+     - y = 10.4 to 59.6
+   * - west
+     - ``pwr_fec_good``, ``pwr_fec_en``, ``core_rst_n``, ``core_clk``, ``axi_clk``, ``axi_rst_n``, ``irq``
+     - 7
+     - M4 and M6
+     - y = 91.5 to 108.6
+   * - west
+     - AXI4-Lite
+     - 112
+     - M4 and M6
+     - y = 120.3 to 189.7
 
-The top is timed in sign-off with the tile's Liberty, which leaves out the paths inside the tile.
-``scripts/flat_timing.tcl`` times both levels flat in all three modes at SS and FF, and the chip team should time
-the block flat too.
+The west edge thus carries 176 pins, 89 on M4 and 87 on M6. The block has no supply pins in its DEF. Its
+supplies come in only through the bumps over its M9 straps (see Supplies and bumps).
 
 Supplies and bumps
 ==================
@@ -51,63 +75,115 @@ Supplies and bumps
      - use
    * - VDD
      - 0.7 V
-     - always on, the top logic
+     - always on, all logic of the top
    * - VDD_FEC
      - 0.7 V
-     - the eight tiles, switched off the chip by the board regulator
+     - the eight tiles, switched off the die by the board regulator that ``pwr_fec_en`` drives
    * - VSS
      - 0 V
      - common ground of both domains, joined in metal inside the block
 
-The block takes its supplies from the package's 50 um bump array. The bumps sit at (25 + 50i, 25 + 50j) um from the
-lower-left corner of the block, i = 0 to 15 and j = 0 to 3, none in the notch. A site with i + j even is a supply
-bump and one with i + j odd is VSS. The supply bumps inside the tile row's bounding box (x = 155 to 545 um, y = 50
-to 130 um) are VDD_FEC, and the others VDD. That gives 58 bumps: 8 VDD_FEC, 21 VDD and 29 VSS. The static drop
-inside the block, from the bumps to the cells, is budgeted at 3% (21 mV) at 1.25 times peak power on each rail.
-Drops in the package and the board come on top of it.
+The block takes its supplies from the package's 50 um bump array. A bump sits at (25 + 50i, 25 + 50j) um from the
+south-west corner, i = 0 to 15 and j = 0 to 3. A site with i + j even is a supply bump, and one with i + j odd is
+VSS. A supply bump inside the tile row's bounding box is VDD_FEC, and any other is VDD. The six sites in the notch
+have no bump, which leaves 58 bumps, 21 VDD, 8 VDD_FEC and 29 VSS. Tile t lies under column i = t + 3 with one
+VDD_FEC and one VSS bump over it. The same rule is given in *Receive FEC adapter (fec_top)*, section Bump map.
 
-The regulator of VDD_FEC is driven by ``pwr_fec_en`` and answers with ``pwr_fec_good``. It must meet these rules:
+::
 
-* ``pwr_fec_good`` is high only while VDD_FEC is in regulation, and may be asynchronous to the block's clocks.
-* After ``pwr_fec_en`` falls, ``pwr_fec_good`` must fall. The block does not reach its off state, and holds any
-  new power-up request, until it does.
-* ``pwr_fec_en`` comes from a register (ORed with ``scan_mode``) and is to be taken as a static level.
+              i = 0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15
+     y = 175      S  D  S  D  S  D  S  D  S  D  S  D  S  D  S  D
+     y = 125      D  S  D  S  F  S  F  S  F  S  F  S  D  S  D  S
+     y =  75      S  D  S  F  S  F  S  F  S  F  S  D  S  .  .  .
+     y =  25      D  S  D  S  D  S  D  S  D  S  D  S  D  .  .  .
 
-Clocks at the boundary and port budgets
-=======================================
+     D = VDD, F = VDD_FEC, S = VSS, . = notch (no bump)
 
-``core_clk`` runs at 888.889 ps (1.125 GHz). ``axi_clk`` is ``core_clk`` divided by 2 outside the block, and at the
-block's pins it must rise 0 to 150 ps after every second ``core_clk`` rising edge. The two are timed as related
-clocks, and the divider must keep that phase in all modes. ``scan_clk`` runs at 10 ns. Both functional clocks must
-run while their resets are low.
-
-Every port budget counts from the mean arrival of its clock at the block's port registers, not from the clock pin.
-The boundary clock of a port is therefore its clock delayed by the block's mean insertion delay to those registers.
-The constraints compute that delay with ``at_mean_arrival`` once the tree is built, and the runs record it. The PHY
-must launch ``phy_*``, and the stream consumer capture ``rx_*``, on ``core_clk`` at that arrival. The AXI master
-must drive and sample the AXI ports on ``axi_clk`` at its arrival at the AXI port registers, since a port on the
-divided clock is timed against that clock and never against ``core_clk``.
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 24 32
+   :widths: 14 22 64
+
+   * - clock
+     - period
+     - source
+   * - ``core_clk``
+     - 888.889 ps (1.125 GHz)
+     - chip clock
+   * - ``axi_clk``
+     - 1,777.778 ps (562.5 MHz)
+     - ``core_clk`` divided by 2 outside the block
+   * - ``scan_clk``
+     - 10 ns (100 MHz)
+     - tester, on its own pin, used only while ``scan_mode`` is 1
+
+The divider outside the block makes ``axi_clk`` rise 0 to 150 ps after every second rising edge of ``core_clk``,
+as seen at the block's pins, and it must keep that phase in every mode. The two clocks are timed as related clocks,
+so the paths between them are ordinary timed paths with no synchroniser. The constraints give ``axi_clk`` a fixed
+source latency of 75 ps, the middle of the window, because the AXI master outside runs on the same divided clock
+and sees the same divider delay. The other 75 ps are charged only to paths between ``core_clk`` and ``axi_clk``,
+as uncertainty between the two clocks. OpenSTA uses such an inter-clock uncertainty in place of each clock's own,
+so the constraints write it as totals of 102 ps for setup (27 + 75) and 83 ps for hold (8 + 75). Note that run
+top-r5 was still constrained with the whole window as source latency, 0 ps early and 150 ps late, on every
+``axi_clk`` path.
+
+Each port budget counts from the mean arrival of its clock at the block's port registers, not from the clock pin.
+The constraints find that arrival with ``at_mean_arrival`` once the clock tree is built, and they place each port
+delay on the register nearest the mean. Sign-off measured these arrivals in run top-r5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 34
+
+   * - clock
+     - port registers
+     - mean arrival at SS
+     - mean arrival at FF
+     - spread at SS
+   * - ``core_clk``
+     - 7,899
+     - 780 ps
+     - 449 ps
+     - up to 86 ps from the mean (limit 44 ps, open)
+   * - ``axi_clk``
+     - 44
+     - 834 ps
+     - 533 ps
+     - 2 ps
+
+The ``axi_clk`` figures include its 75 ps of source latency. The clock of a port's boundary is therefore its clock
+at the pin, delayed by about 780 ps at SS for ``core_clk``. An outside register that launches into the block or
+captures from it must be clocked at that arrival, or the difference comes out of the budgets below.
+
+Port budgets
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 26 32
 
    * - ports
      - clock
-     - delay outside
-     - note
+     - delay outside, max and min
+     - inside the block
    * - ``phy_data``, ``phy_valid``
      - ``core_clk``
-     - input 400 ps max, 0 min
-     - the PHY abuts and the registers sit at the pins
+     - 400 ps, 0 ps
+     - a register at the pins, no logic before it
    * - ``rx_data``, ``rx_poison``, ``rx_valid``
      - ``core_clk``
-     - output 445 ps max, 0 min
-     - registers at the pins
-   * - ``axi_*``, ``irq``
+     - 445 ps, 0 ps
+     - a register at the pins
+   * - AXI4-Lite inputs
      - ``axi_clk``
-     - 890 ps each way, 0 min
-     - outputs are registers
+     - 890 ps, 0 ps
+     - about 860 ps left inside
+   * - AXI4-Lite outputs, ``irq``
+     - ``axi_clk``
+     - 890 ps, 0 ps
+     - a register, about 860 ps left inside
    * - ``scan_in``, ``scan_en``, ``scan_out``
      - ``scan_clk``
      - 2 ns each way
@@ -115,93 +191,374 @@ divided clock is timed against that clock and never against ``core_clk``.
    * - ``core_rst_n``, ``axi_rst_n``, ``pwr_fec_good``
      - none
      - asynchronous
-     - each through a two-stage synchroniser
+     - a two-stage synchroniser each, at most one core cycle of wire before it
    * - ``pwr_fec_en``
      - none
      - static level
-     - registered inside
+     - a register ORed with ``scan_mode``, at most one core cycle to the pin
    * - ``scan_mode``
      - none
      - static
-     - 0 in mission mode, with ``scan_en``
+     - 0 in mission mode
 
-The constraints drive the inputs with BUFx2_ASAP7_75t_R and load the outputs with 5 fF.
+The constraints drive every input with a BUFx2_ASAP7_75t_R and load every output with 5 fF. The PHY meets its budget
+by launching ``phy_*`` on ``core_clk`` at the block's mean arrival, so that every bit reaches the block's pins
+within 400 ps of that edge and does not change before it. Since the PHY abuts the south edge, the 400 ps cover its
+own clock-to-output and its output drive. The stream consumer meets its budget by capturing ``rx_*`` on ``core_clk``
+at the same arrival, with at most 445 ps of wire and setup outside. For example, at SS in run top-r5 a bit that the
+PHY launches on a ``core_clk`` edge must reach the block's pins within 1,180 ps of that edge at the block's clock
+pin, and must not change earlier than 780 ps after it. The AXI master drives and samples its ports on ``axi_clk``,
+never on ``core_clk``, at the arrival of ``axi_clk`` at the AXI port registers. Two of its 890 ps budgets together
+exceed the 1,778 ps period, so every AXI output is a register.
 
 Resets
 ======
 
-``core_rst_n`` must stay low for at least 4 ``core_clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles.
-Either can be asserted alone. A core reset powers the tiles down, so software must power them up again after it. An
-AXI reset leaves the tiles and the stream running.
+Both resets are active low, asynchronous at the pins and synchronised inside. Each needs its clock running while it
+is low.
 
-Power-up and power-down by software
-===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
 
-Power-up:
+   * - reset
+     - minimum low time
+     - effect
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - registers, counters and the stream to their reset values, ``pwr_fec_en`` low, tiles powered down
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - the AXI slave to idle and ``irq`` low, with the tiles and the stream left running
+
+Either reset may be asserted alone. After a core reset the tiles stay off until software powers them up again. The
+outcomes for AXI transfers in flight are given in *Interface*, section Where requests meet.
+
+Power sequence
+==============
+
+The block asks for VDD_FEC by raising ``pwr_fec_en`` and learns that it is up from ``pwr_fec_good``. The regulator
+must meet these rules.
+
+* ``pwr_fec_good`` is high only while VDD_FEC is in regulation. It may change at any time relative to the block's
+  clocks.
+* After ``pwr_fec_en`` falls, ``pwr_fec_good`` must fall. The block does not reach its off state, and holds any new
+  power-up request, until it does.
+* ``pwr_fec_en`` is a register ORed with ``scan_mode`` and is to be taken as a static level.
+
+Software powers the tiles up as follows.
 
 #. Clear ``power_done`` and ``pg_fault`` by writing 0x9 to ``IRQ_STATUS``. To use the interrupt, set bits 0 and 3
    of ``IRQ_ENABLE``.
 #. Write 0x1 to ``CTRL``.
 #. Wait for ``power_done`` and read ``STATUS``. With ``tiles_on`` (bit 4) set, beats are decoded from then on.
-#. If ``pg_fault`` is set instead, the regulator lost power-good during power-up. The block has cleared
-   ``fec_on`` and powers down by itself. Wait for ``STATUS`` to show state 0 (OFF), then start again.
+#. If ``pg_fault`` is set instead, power-good fell during power-up. The block has cleared ``fec_on`` and powers
+   down by itself. Wait for ``STATUS`` to show state 0 (OFF) and start again.
 
-The power-up takes at least 33 core cycles (about 29 ns) plus the regulator's ramp. Beats that the PHY sends before
-``tiles_on`` are dropped and counted in ``DROP_COUNT``.
+A power-up takes at least 33 core cycles (about 29 ns) plus the regulator's ramp and two or three cycles of
+synchroniser. Beats sent before ``tiles_on`` are dropped and counted in ``DROP_COUNT``.
 
-Power-down (park):
+To park the tiles, software stops the PHY traffic, clears ``power_done`` and writes 0x0 to ``CTRL``. VDD_FEC is off
+for certain only once ``power_done`` is set and ``STATUS`` shows state 0 (OFF). A power-down takes at least 14 core
+cycles (about 12 ns) and then as long as the regulator needs to pull power-good low. A power-up written during a
+power-down is held and carried out from OFF, so ``power_done`` is then set twice, and software should check
+``tiles_on`` rather than count interrupts. To clear the counters, write ``CTRL`` with bit 1 set and bit 0 at its
+current value (0x3 while the tiles are on). The states and their timing are given in *Interface*, section Power
+control.
 
-#. Stop the PHY traffic, or the beats that follow are dropped and counted.
-#. Clear ``power_done`` and write 0x0 to ``CTRL``.
-#. Wait for ``power_done`` with ``STATUS`` showing state 0 (OFF). Only then is VDD_FEC off for certain.
+While the tiles are off
+=======================
 
-The power-down takes at least 14 core cycles (about 12 ns) and then as long as the regulator needs to pull
-power-good low. A power-up request written during a power-down is held and carried out once OFF is reached, so
-``power_done`` is then set twice, at OFF and at ON. Software should therefore check ``tiles_on`` rather than rely on
-the interrupt alone. After a core reset the block reaches OFF by itself, which also sets ``power_done``.
+Every tile output, ``scan_out`` included, passes a clamp in the always-on top that drives 0 while it is closed.
+The clamps close in every sequencer state but ON and DOWN_DRAIN, before VDD_FEC falls and until the tiles have been
+reset on the next power-up. While they are closed ``rx_valid`` reads 0, ``rx_data`` and ``rx_poison`` hold the last
+beat (or 0 after a core reset), no lane count changes, and every beat is dropped and counted. The top keeps
+driving the tile inputs from VDD, with the tile clock stopped low, the tile reset asserted and ``in_valid`` at 0.
+The UPF describes the clamps as parent-side isolation of PD_TILE with clamp value 0, on VDD. Inputs into PD_TILE
+have no isolation.
 
-To clear the counters, write ``CTRL`` with bit 1 set and bit 0 at its current value (0x3 while the tiles are on).
+``scripts/check_clamps.py`` finds every tile output clamped in the final netlist of run top-r5, and the power-cycle
+test of that netlist passed with no always-on register unknown. The sign-off command does not judge the UPF, which
+supply a cell is on or behaviour with a domain off, so the chip's own power-intent checks should cover these again.
 
-Scan hookup
-===========
+Scan
+====
 
-``scan_mode`` is held at 1 for the whole test. It selects ``scan_clk`` for all registers, opens all clamps and clock
-gates, and holds ``pwr_fec_en`` high. VDD_FEC must be up before shifting starts, and the tester waits for the
-regulator after raising ``scan_mode``. ``scan_en`` is the shift enable. There are 27 chains, each with one
-``scan_in`` and one ``scan_out`` bit.
+``scan_mode`` is held at 1 for the whole test. It selects ``scan_clk`` for every register, opens all clamps and
+clock gates, and holds ``pwr_fec_en`` high, so VDD_FEC must be up before shifting starts. The tester raises
+``scan_mode`` and then waits for the regulator. ``scan_en`` is the shift enable. Shift runs at 100 MHz, and the scan
+ports have 2 ns outside on each side. Outside test both ``scan_mode`` and ``scan_en`` must be held at 0, because
+``scan_en`` drives the scan select of every flop and the test enable of the tile clock gates directly. While
+``scan_mode`` is 0 every ``scan_out`` bit reads 0 and ``scan_in`` is ignored.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 46
+   :widths: 20 40 40
 
-   * - bits
+   * - ``scan_in``, ``scan_out`` bits
      - chains
-     - length (estimate)
+     - flops per chain (run top-r5)
    * - [15:0]
-     - tile t, chain j at bit 2t+j
-     - about 1,030 flops each
+     - tile t, chain j at bit 2t + j, on the tile clock
+     - 1,027
    * - [25:16]
      - top, ``core_clk`` domain
-     - about 1,040 flops each
+     - 1,046 or 1,047
    * - [26]
      - top, ``axi_clk`` domain
-     - the AXI slave's registers
+     - 45
 
-The scan flops have only an inverted output, and values invert along a chain. The stitch script writes the order of
-each chain, and that file goes with the netlist. While ``scan_mode`` is 0 all ``scan_out`` bits read 0 and
-``scan_in`` is ignored. ``scan_en`` is not ignored, because it drives the scan select of all flops and the test
-enable of the tile clock gates directly, so it must be held at 0 in mission mode, as must ``scan_mode``.
+That makes 27 chains and 26,946 flops. The scan flops have only an inverted output, so a value inverts at each
+step along a chain. The order of every chain comes with the netlists, and the shift simulation of both levels
+passed on the final netlists of run top-r5.
 
-Status
-======
+Static drop
+===========
 
-The design is not signed off yet. The sizes, the floorplan figures and the IR figures in the specification rest on
-estimates until the runs replace them, and the results of each run (stage reached, timing, overflow, DRC count and
-area) are in ``runs/``. Items still open are listed in ``signoff/pending``. The delivered views are preliminary
-until one full ``make signoff`` run gives SIGNOFF PASS at both levels and the project's checks pass:
-``scripts/flat_timing.tcl``, ``scripts/axi_skew.tcl``, ``scripts/check_clamps.py``, ``scripts/check_slvt.py``,
-``scripts/ir_maps.py``, ``tests/scan_shift``, ``tests/power_cycle`` and ``tests/reset_x``.
+The limit is a static drop of 3% (21 mV) on each supply at 1.25 times peak power. Static drop scales with current,
+so that is 2.4% (16.8 mV) at the peak workload's power, which is what sign-off measures, and the drops of the two
+levels add. The tile's own grid gets 0.3% and the top's mesh 2.1% of each net. The parent must hold every bump at
+0.7 V, since the budget covers only the path from the bumps to the cells. Drops in the package and the board come on
+top of it.
 
-Note that the sign-off command does not judge the UPF, which supply a cell is on, missing clamps, or behaviour
-with a domain off. In this project those are covered by ``scripts/check_clamps.py`` and ``tests/power_cycle``, and
-the power-intent checks of the chip should cover them again at chip level.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 20 20 22
+
+   * - level
+     - net
+     - budget at workload
+     - run top-r5 at workload
+     - at 1.25 x peak
+     - worst at
+   * - ``fec_tile``
+     - VDD
+     - 0.3%
+     - 0.156% (1.09 mV)
+     - 0.195% (1.36 mV)
+     - a clock buffer at (30.9, 31.1)
+   * - ``fec_tile``
+     - VSS
+     - 0.3%
+     - 0.157% (1.10 mV)
+     - 0.196% (1.37 mV)
+     - a clock buffer at (27.5, 7.0)
+   * - ``fec_top``
+     - VDD
+     - 2.1%
+     - 2.152% (15.1 mV)
+     - 2.690% (18.8 mV)
+     - the beat registers' clock leaves near (392, 26)
+   * - ``fec_top``
+     - VDD_FEC
+     - 2.1%
+     - 2.284% (16.0 mV)
+     - 2.855% (20.0 mV)
+     - ``u_tile7``
+   * - ``fec_top``
+     - VSS
+     - 2.1%
+     - 1.980% (13.9 mV)
+     - 2.475% (17.3 mV)
+     - ``u_tile4``
+
+A tile's supply thus sees 2.44% at workload on VDD_FEC (3.05% at 1.25 times peak), over the 2.4% of the budget.
+The currents below come from sign-off's power of the workload run at TT, with the tiles' share on VDD_FEC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - net
+     - power at workload
+     - current at workload
+     - current at 1.25 x peak
+   * - VDD
+     - 51.6 mW
+     - 73.8 mA (3.5 mA per bump)
+     - 92.2 mA
+   * - VDD_FEC
+     - 63.8 mW
+     - 91.1 mA (11.4 mA per bump)
+     - 113.9 mA
+   * - VSS
+     - 115.4 mW
+     - 164.9 mA (5.7 mA per bump)
+     - 206.1 mA
+
+Tile abstract
+=============
+
+The top is placed, routed and signed off with the tile as a hard block whose views are a LEF (outline, signal
+pins on M3 and M5, supply pins ``VDD`` and ``VSS`` as M5 straps, blockages) and a Liberty cell for each of SS, TT
+and FF. The tile's ``VDD`` connects to VDD_FEC in the top. ``scripts/abstract_check.tcl`` (``make
+abstract-check``) checks these views by use. It times the final top netlist with the sign-off parasitics in
+``func`` twice at each corner, once with ``fec_tile`` as its Liberty cell and once flat with the tile's netlist and
+parasitics under every instance, and it compares the worst slack through every tile pin. A difference is the
+abstract's slack less the flat one, so a positive difference means that the abstract is optimistic. The check
+fails if any pin is more than 10 ps optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 14 14 14 18 18
+
+   * - port
+     - check
+     - abstract at SS
+     - flat at SS
+     - abstract at FF
+     - flat at FF
+     - most optimistic pin, SS and FF
+   * - ``in_data``
+     - setup
+     - -85.0
+     - -180.7
+     - 295.8
+     - 204.3
+     - 171.5, 118.0
+   * - ``in_data``
+     - hold
+     - 159.6
+     - 135.3
+     - 55.2
+     - 46.2
+     - 63.2, 26.2
+   * - ``in_valid``
+     - setup
+     - 153.3
+     - 99.8
+     - 500.1
+     - 474.4
+     - 53.4, 25.8
+   * - ``rst_n``
+     - setup
+     - 127.9
+     - 84.0
+     - 427.6
+     - 396.0
+     - 53.0, 39.3
+   * - ``out_valid``
+     - setup
+     - 68.1
+     - 17.2
+     - 356.8
+     - 337.6
+     - 75.7, 19.2
+   * - ``out_lane``
+     - setup
+     - 7.4
+     - -29.4
+     - 404.7
+     - 390.1
+     - 94.6, 42.4
+   * - ``out_data``
+     - setup
+     - 395.6
+     - 345.9
+     - 616.4
+     - 598.2
+     - 50.8, 19.1
+   * - ``out_data``
+     - hold
+     - 122.9
+     - 112.1
+     - 53.7
+     - 46.0
+     - 18.2, 11.6
+
+The table gives the worst slack in ps over all eight tiles, from run top-r5. ``scan_in``, ``scan_en``,
+``tile_id`` and ``scan_out`` are constant in ``func`` and have no timed path in either view, and the check writes
+the other ports and every pin into its own tables. On run top-r5 the check fails. The abstract reads about 50 ps
+better than flat timing at SS and about 20 ps better at FF on nearly every port, and it hides the miss of
+``out_lane`` at SS.
+
+The abstract leaves out these effects, each of which was seen in run top-r5.
+
+* The slew at the tile pins. The views were written with ideal input edges, and their setup and hold values are
+  scalars. In the top the clock pin of ``u_tile7`` sees 210 ps of slew at SS, and its clock pin to ``out_valid``
+  then takes 442 ps flat against 394 ps in the Liberty. One ``in_data`` pin of ``u_tile0`` sees 636 ps, after which
+  the tile's hold cell takes 265 ps.
+* The on-chip variation inside the tile on paths through its pins. The setup and hold values fold the tile's
+  input paths and clock tree into one constant, which the top's 5% derates do not reach.
+* The paths inside the tile and their hold margins, which only the tile's own sign-off times (setup +20.5 ps at SS
+  and hold +11.2 ps at FF, SIGNOFF PASS in run top-r5).
+* Crosstalk. Neither view nor the flat timing has coupling delay or noise.
+* The supply current and the tile's own drop. The Liberty has no power data, and it gives ``VDD`` and ``VSS`` as
+  plain input pins without ``pg_pin`` groups.
+* Scan shift. The views were written from the functional constraints only, and the top's ``shift`` mode uses them
+  unchanged.
+
+The chip team should therefore time the block flat, as ``scripts/flat_timing.tcl`` does, rather than trust the
+tile's Liberty at the tile pins.
+
+Hand-off views
+==============
+
+``make handoff`` builds every view into one folder (``HANDOFF_DIR``, by default ``build/handoff``) from the
+databases that ``make signoff`` leaves, and writes ``manifest.tsv`` with the size and sha256 of each file, the run
+(``HANDOFF_RUN``, by default the commit), the commit and whether the tree was clean. It fails with a message if a
+view cannot be built, and then writes no manifest. It also fails if a view or a constraint file differs from the
+one that sign-off read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - folder
+     - contents
+   * - ``abstract``
+     - ``fec_tile.lef`` and ``fec_tile_SS.lib``, ``fec_tile_TT.lib``, ``fec_tile_FF.lib``
+   * - ``gds``
+     - ``fec_tile.gds``, and ``fec_top.gds`` with the tile's layout merged in
+   * - ``upf``
+     - ``fec_top.upf``, which loads ``upf/fec_top_domains.upf`` from the folder's root
+   * - ``netlist``
+     - both levels without supply pins (the flow's final netlist) and with them (``.pg.v``, written by OpenROAD
+       from the final database), and the order of every scan chain. The top's supplies enter at its bumps, so its
+       ``.pg.v`` gets a port for each of VDD, VDD_FEC and VSS.
+   * - ``spef``
+     - the extraction that sign-off timed, one file for each level, since the kit gives one set of rules and the
+       same wires serve SS, TT and FF (it equals the flow's own final SPEF)
+   * - ``sdc``
+     - every mode of both levels read on the final database at SS and written back with the mean-arrival
+       reference pins and every value resolved
+   * - ``ir``
+     - the drop maps drawn by ``scripts/ir_maps.py``, the drop of each net at workload and at 1.25 times peak
+       power, and the supply current of each net
+   * - ``pins``
+     - every pin of both levels with its side, layer and position, and a summary by port
+
+Open items
+==========
+
+The block is not signed off. ``fec_tile`` has a SIGNOFF PASS in run top-r5, and ``fec_top`` does not. The table
+gives the state of each open item in run top-r5. The first five stand with their figures in the project's pending
+list, and the last three concern the views handed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - state in run top-r5
+   * - setup and hold of the top
+     - setup -145.0 ps at SS from ``phy_valid[7]`` through the OR of the eight ``phy_valid`` bits, hold -125.8 ps
+       at SS from each tile's clock enable register to the scan input of its relay register, and hold -117.6 ps at
+       FF on the AXI inputs
+   * - clock spread at the port registers
+     - up to 86 ps from the mean arrival at SS against 44 ps, and 69.2 ps of slew at the core reset synchroniser
+       at TT against 60 ps
+   * - slew
+     - 73 pins over the limit at SS, worst 0.395 ns against 0.32 ns
+   * - static drop
+     - VDD 2.15% and VDD_FEC 2.28% against 2.1% in the top, and 2.44% on VDD_FEC with the tile's share against 2.4%
+   * - flat timing
+     - setup -180.7 ps at SS on a deinterleave wire from module 7 to tile 0, hold -125.8 ps at SS and -117.6 ps at
+       FF
+   * - tile abstract
+     - optimistic by up to 171.5 ps at SS against flat timing (see Tile abstract)
+   * - drop map of VSS
+     - ``scripts/ir_maps.py`` draws no map of VSS, so ``make handoff`` stops at the drop maps
+   * - constraints
+     - run top-r5 was constrained with the ``axi_clk`` window as source latency and with the tile's earlier
+       ``in_valid`` budget, so its views do not match the present constraints and ``make handoff`` refuses them
