@@ -31,8 +31,9 @@ for { set tile 0 } { $tile < 8 } { incr tile } {
 source $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 
-# Mean tree arrival at the registers on one side of the core_clk and axi_clk crossings, at each corner, less
-# the clock's mean source latency (the axi_clk divider window stays outside the tree). The SDC's own helper
+# Mean arrival at the registers on one side of the core_clk and axi_clk crossings, at each corner. It includes
+# axi_clk's 75 ps source latency, the middle of the outside divider's window, so that the two clocks' sinks line
+# up at the window's centre and the inter-clock uncertainty covers its two halves alike. The SDC's own helper
 # gives each pin's arrival midway between early and late.
 proc crossing_pins {clock} {
   set other [expr { $clock == "core_clk" ? "axi_clk" : "core_clk" }]
@@ -53,7 +54,6 @@ proc crossing_pins {clock} {
 }
 
 proc crossing_arrival {clock pins} {
-  set source [expr { $clock == "axi_clk" ? 75.0 : 0.0 }]
   sta::worst_slack_cmd max
   set times {}
   foreach pin $pins {
@@ -62,7 +62,7 @@ proc crossing_arrival {clock pins} {
       continue
     }
     dict for {corner time} [dict get $arrivals $clock] {
-      dict lappend times $corner [expr { $time * 1e12 - $source }]
+      dict lappend times $corner [expr { $time * 1e12 }]
     }
   }
   return [dict map {corner values} $times { expr { [tcl::mathop::+ {*}$values] / [llength $values] } }]
