@@ -118,3 +118,23 @@ file.
      - 0 (router), 0 sign-off markers
      - 9,460 (sign-off)
      - top-r5-make-signoff.rst
+   * - top-r6
+     - fec_tile
+     - GDS and sign-off (all but the figure record)
+     - +13.1 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0 (router), 0 sign-off markers
+     - 1,795 (sign-off)
+     - top-r6-tree-stage.rst
+   * - top-r6
+     - fec_top
+     - global route, stopped in its timing repair
+     - -87.8 (tree), -67.4 (global route)
+     - -8,607 (tree), -73,342 (global route)
+     - -47.1 (tree)
+     - 0
+     - not run
+     - not recorded
+     - top-r6-tree-stage.rst
