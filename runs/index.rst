@@ -120,7 +120,7 @@ file.
      - top-r5-make-signoff.rst
    * - top-r6
      - fec_tile
-     - GDS and sign-off (all but the figure record)
+     - GDS and sign-off, SIGNOFF PASS
      - +13.1 (sign-off)
      - 0
      - +8.7 (sign-off)

@@ -24,8 +24,9 @@ Changes
 Tile
 ====
 
-The tile met every sign-off check but the record of its figures (its power rose from 7.97 to 8.35 mW with the
-eight input gates). Sign-off of ``fec_tile`` on this run:
+The tile met every sign-off check but the record of its figures, since its power rose from 7.97 to 8.35 mW with
+the eight input gates. Sign-off again with ``--record`` (commit e22c04f, same layout) gave SIGNOFF PASS with 27
+checks passed, and ``runs/signoff.csv`` holds its figures. Sign-off of ``fec_tile`` on this run:
 
 .. list-table::
    :header-rows: 1
