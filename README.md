@@ -10,22 +10,23 @@ over AXI4-Lite.
 
 ![fec_tile after routing](runs/img/fec_tile_final.png)
 
-**The design is not signed off.** `fec_tile` has a SIGNOFF PASS (runs tile-r4 and top-r5); `fec_top` does not. The open items
+**The design is not signed off.** `fec_tile` has a SIGNOFF PASS (run top-r6, whose figures `runs/signoff.csv`
+holds); `fec_top` does not. The open items
 stand in `signoff/pending`, each with its figure, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.889 ps) | tile: setup +20.5 ps at SS, hold +11.2 ps at FF, extracted; top: setup -145.0 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF, extracted (open) | tile-r4, top-r5 |
+| core clock | 1.125 GHz (888.889 ps) | tile: setup +13.1 ps at SS, hold +8.7 ps at FF, extracted; top: setup -145.0 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF, extracted (open) | top-r6 (tile), top-r5 (top) |
 | latency, module beat to stream | at most 8 cycles, fixed | 6 (`FIGURE latency_cycles`) | bench `+test=sustained` |
 | stream payload rate, beats on 8 of 9 cycles | at least 3,711 Gb/s | 3,711.9995 Gb/s (3712 as sign-off rounds it) | bench `+test=sustained` |
-| tile size | estimate 21,000 instances | 9,216 cells at first synthesis, 10,864 placed and routed (`LANES` = 2) | tile-r1, tile-r4 |
-| top's own size | estimate 15,500 instances | 42,504 cells at synthesis (about 9,400 of them inverters behind QN-only flops), 65,424 routed instances | top-r5 |
+| tile size | 18,500 cells at most (about twice the synthesis count) | 9,237 cells at synthesis, 10,915 placed and routed (`LANES` = 2) | top-r6 |
+| top's own size | 85,000 cells at most (about twice the synthesis count) | 42,123 cells at synthesis (about 9,400 of them inverters behind QN-only flops); run top-r5 routed 65,424 instances | top-r7, top-r5 |
 | tile outline and starting utilization | 1:2, 54% | 40.014 x 80.028 um, 53.6% | tile-r1 |
 | channels between tiles | at most 10 um | 9.954 um | top-r1 |
-| SLVT share | at most 25% per level | tile 0% of 10,864 routed instances; top 3.98% of 65,424 routed | tile-r4, top-r5 |
-| static IR drop, tile share | 0.3% | 0.157% (1.1 mV, VSS) | tile-r4 |
+| SLVT share | at most 25% per level | tile 0% of 10,864 routed instances (run tile-r4); top 3.98% of 65,424 routed | tile-r4, top-r5 |
+| static IR drop, tile share | 0.3% | 0.178% (1.25 mV, VDD) | top-r6 |
 | static IR drop, top share | 2.1% on VDD and VDD_FEC | 2.15% on VDD and 2.28% on VDD_FEC (both open), 1.98% on VSS | top-r5 |
 | tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | tile-r4 |
 | top routing and GDS | routed in all three modes | routed with no detailed-route violation (1,247,468 um) and a GDS; sign-off routing, DRC and traced LVS pass | top-r5 |
@@ -36,8 +37,11 @@ stand in `signoff/pending`, each with its figure, and the runs are recorded in `
 
 ## Outlines and RTL freeze
 
-RTL freeze is declared at commit 49ff71c, whose RTL run top-r5 built with `make signoff` from a clean checkout.
-From here an RTL change needs a reason from a report, a review or a failing test. The outlines:
+RTL freeze was declared at commit 49ff71c, whose RTL run top-r5 built with `make signoff` from a clean checkout.
+Since then an RTL change needs a reason from a report, a review or a failing test. Three changes followed, each
+with its reason in the commit: no logic between a `phy_*` pin and its register (run top-r5's setup miss of 145 ps),
+one tile input clock gate per 64 registers for the later `in_valid` (its new 550 ps budget), and one beat clock gate
+per 64 registers (run top-r6's tree stage, -88 ps on the gates' enables). The outlines:
 
 | level | die outline | die_area_um2 (sign-off) |
 |---|---|---|
@@ -72,15 +76,16 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-test, the bad inputs of the project's own checks, `signoff run --only lock,design,bench,mutants`
-at both levels, the tile flow through global placement with its stage checks and the floorplan and scan targets,
-`signoff run --early` on the placed tile and on the synthesized top, and the clamp check on the synthesized top.
+It runs the model's self-test, the bad inputs of the project's own checks, `signoff run --only
+lock,design,bench,mutants,coverage` at both levels beside the tile flow through global placement with its stage
+checks and the floorplan and scan targets, `signoff run --early` on the placed tile and on the synthesized top, and
+the clamp check on the synthesized top.
 
 The flow, stage by stage (each stage saves its database and runs again only when the content of its inputs changes):
 
     make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final
     make tile-abstract TILE_ABSTRACT_FROM=final
-    make top-synth top-floorplan top-place top-cts top-route top-final
+    make top-synth top-floorplan top-place top-cts top-route top-eco top-final
     signoff run signoff/fec_tile.toml
     signoff run signoff/fec_top.toml
 
@@ -92,5 +97,11 @@ checks on the final netlists (`scripts/signoff.sh`, about five hours on this mac
 
 The tile's sign-off runs beside the top's layout, and the project's own checks run side by side once the top's
 sign-off is done. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` from the run.
+
+`top-eco` repairs slew on the extracted wires of the routed top and routes the changed nets again. The hand-off
+views of both levels, with their manifest, and the check of the tile abstract against flat timing:
+
+    make handoff
+    make abstract-check
 
 `build/` may be a link to a folder that survives between checkouts.
