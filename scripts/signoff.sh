@@ -32,6 +32,17 @@ signoff_pass() {
     echo "$output" | tail -n 1 | grep -q "^SIGNOFF PASS"
 }
 
+# --own-checks runs only the project's checks, on the sign-off results already in build/
+own_checks_only=0
+if [ "${1:-}" = "--own-checks" ]; then
+    own_checks_only=1
+elif [ $# -gt 0 ]; then
+    echo "usage: scripts/signoff.sh [--own-checks]"
+    exit 2
+fi
+
+if [ "$own_checks_only" -eq 0 ]; then
+
 # Layout of both levels, the tile first
 step tile-layout make --no-print-directory tile-final
 step tile-views make --no-print-directory tile-abstract TILE_ABSTRACT_FROM=final
@@ -43,6 +54,8 @@ tile_signoff=$!
 step top-layout make --no-print-directory top-final
 wait "$tile_signoff"
 step signoff-top signoff_pass signoff/fec_top.toml -j 12
+
+fi
 
 # Own checks on the final netlists and databases, side by side
 tile_netlist=build/signoff/fec_tile/layout/final.v

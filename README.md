@@ -96,7 +96,8 @@ checks on the final netlists (`scripts/signoff.sh`, about five hours on this mac
     make signoff
 
 The tile's sign-off runs beside the top's layout, and the project's own checks run side by side once the top's
-sign-off is done. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` from the run.
+sign-off is done. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` from the run, and
+`bash scripts/signoff.sh --own-checks` runs only the project's checks on the sign-off results already in `build/`.
 
 `top-eco` repairs slew on the extracted wires of the routed top and routes the changed nets again. The hand-off
 views of both levels, with their manifest, and the check of the tile abstract against flat timing:
