@@ -70,15 +70,18 @@ was run for them.
    * - 28
      - the clock gate of lane counter 86 enabled in every cycle (``fec_lane_counters``, ``hits != 3'd0`` stuck at 1)
      - seen at no port, see below
-   * - 104
+   * - 107
      - the clock gate of lane counter 20 enabled in every cycle (``fec_lane_counters``, ``!rst_n`` stuck at 1)
      - seen at no port, see below
 
-The draw above is that of the RTL with one valid flag copy per tile, and it caught 29 of 30 and 19 of 20. The
-draw before that change numbered the first survivor 29. Earlier draws had two more survivors. On the RTL with a single enable register, mutant 26 (below) survived, and mutant 107 survived until the
+The draw above is that of the RTL with the valid flags registered at the pins and one clock gate per 64 beat
+registers (the CI run of commit a97f2a8), and it caught 29 of 30 and 19 of 20. Mutant 12 was set aside by
+sign-off, and mutant 100 was proved equivalent. The draw on the RTL with one valid flag copy per tile gave the
+same two survivors as 28 and 104. Earlier draws had two more survivors. On the RTL with a single enable register,
+mutant 26 (below) survived, and a mutant that kept tile 1's valid bits through the tile reset survived until the
 ``capture`` run caught it. On the RTL with one enable register per tile and no relay, mutant 22 (below) survived.
 
-With mutant 107 the tile reset in DOWN_STOP does not clear the valid bits of tile 1, so the bits of the beats in
+With that mutant the tile reset in DOWN_STOP does not clear the valid bits of tile 1, so the bits of the beats in
 flight are still set when the tile clock stops. They move on during capture, and the data registers of tile 1 load
 those beats. In functional operation the mutant cannot be seen. Every power-up runs the tile clock for TILE_RESET
 + CLEAR - 2 = 14 cycles with ``in_valid`` low before the clamps open, which flushes the four valid bits anyway.
@@ -107,7 +110,7 @@ the fault is a real one on silicon. A core reset drops ``pwr_fec_en``, and if VD
 gates of tile 7 see floating inputs while the rail is off. Only a look at the clamp register itself can catch it,
 which the bench may not do, and ``scripts/check_clamps.py`` only checks the netlist's structure.
 
-Lane counter clock gate always on (28 and 104)
+Lane counter clock gate always on (28 and 107)
 ----------------------------------------------
 
 Both mutants tie the enable of one counter's clock gate to 1, so the 16-bit counter is clocked in every cycle.
