@@ -73,6 +73,9 @@ export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
 export HOLD_SLACK_MARGIN        = 10
 export SETUP_SLACK_MARGIN       = 0
+# Setup repair at global route removed 1,281 of the 9,665 hold buffers in run top-r7, and global route repairs
+# no hold. Repair keeps the buffers that earlier stages put in.
+export SKIP_BUFFER_REMOVAL      = 1
 # Run top-r4's routed nets reached up to 0.45 ns of slew at SS where repair at global route had left them
 # within 0.32, so repair_design aims 20% under the limit.
 export SLEW_MARGIN              = 20
