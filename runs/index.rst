@@ -138,3 +138,13 @@ file.
      - not run
      - not recorded
      - top-r6-tree-stage.rst
+   * - top-r7
+     - fec_top
+     - detailed route, still running at the end of the session
+     - -30.0 (tree), +0.004 (global route, after removing hold buffers)
+     - -17,145 (tree)
+     - -52.8 (tree)
+     - 0
+     - not read
+     - not recorded
+     - top-r7-designed-tree.rst

@@ -1,0 +1,137 @@
+=========================================================
+Run top-r7: designed clock tree, new grid and routed ECO
+=========================================================
+
+Run top-r7 took the top from synthesis to GDS in a worktree, on the tile of run top-r6, which had signed off. Its
+placement ran at commit 0f590b6, its tree stage with the designed ``core_clk`` tree of commit 1e7c8db (two edits
+to that commit's scripts came after the stage ran, a guard on the mux names and a line wrap), and its routing,
+ECO and final stages at commit 1e7c8db.
+
+Changes from run top-r6
+=======================
+
+- One clock gate per 64 beat registers, with each ``phy_valid`` pin in the middle of its module.
+- The designed ``core_clk`` tree (``flow/fec_top/clock_tree.tcl``): the mux held at its pin, a BUFx24 trunk from
+  the mux to a root under the middle channel, branches to the beat, stream and lane banks and the tile gates, taps
+  on a 60 um grid with leaf trees from the builder, and a measured delay chain per sink.
+- The ``axi_clk`` balance counts the 75 ps source latency.
+- The grid of 1.92 um mesh straps, two cut columns in the top's stacks and four rows in the tiles' stacks.
+- The routed ECO reads its extracted wires back as SPEF.
+
+Tree stage
+==========
+
+Both trees were built on the same placement. The builder's defaults with the muxes held (the first tree stage of
+this run) against the designed tree, from ``cts_report.tcl`` on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - builder, muxes held
+     - designed tree
+   * - mean arrival at SS and FF
+     - 893.2 and 529.0 ps
+     - 900.6 and 552.2 ps
+   * - beat registers at SS, min to max
+     - not reported by bank
+     - 877.3 to 925.8 ps (spread 48.6)
+   * - port registers, worst offset from the mean
+     - not reported
+     - 25.2 ps at SS, 43.7 ps at FF (0 over 44.4)
+   * - worst clock pin slew
+     - not reported
+     - 52.6 ps
+   * - setup WNS and TNS at SS
+     - -106.5 ps, -24,652 ps
+     - -30.0 ps, -17,145 ps
+   * - hold WNS at FF and at SS
+     - -115.4 ps, -167.2 ps
+     - -52.8 ps, -83.1 ps
+
+The designed tree meets the port skew and slew targets on estimated wires, but its insertion stays near 900 ps at
+SS, twice the plan's 450. The trunk alone reaches the root at 395 ps, and the tile gates must lead the registers
+by the tile's own insertion (about 200 ps at SS).
+
+That insertion is what the beat registers cannot afford. Their budgets count from a reference register near the
+mean, and OpenSTA gives no reconvergence credit between an input delay's reference pin and the capturing register,
+so the 5% derate falls on the whole insertion at both ends. At SS the reference launches at 971.6 ps and the
+capture clock arrives at 833.9 ps, about 90 ps of the 400 ps PHY window lost to derate. At FF the same happens in
+reverse for hold, which then takes two HB4 cells on each beat input, and those cost 257 ps at SS::
+
+    input external delay            400.0  1371.6
+    hold37058/Y (HB4xp67)           120.5  1498.6
+    hold32853/Y (HB4xp67)           137.1  1635.7
+    slice_data[299]/D                        1696.1
+    clock reconvergence pessimism     0.0
+    slack (VIOLATED)                         -30.0
+
+Global route and repair
+=======================
+
+Global route took 10.2 minutes with resistance-aware layers and ended with no overflow (1,470,613 um). Repair at
+global route found 1,914 setup misses, mostly on beat registers, and met setup (WNS +0.004 ps) by removing 1,281 of
+the 9,665 hold buffers. No later stage repairs hold, so those paths reach sign-off with their hold misses.
+``SKIP_BUFFER_REMOVAL`` is set for the next run.
+
+Detailed route
+==============
+
+Detailed routing ran on twelve threads. Its first pass ended with 28,131 violations after about 37 minutes, and the
+second pass had brought them to 26,970 at a third of its way when this record was written, at a pace that puts the
+end of routing past the end of this session. The run was left going. It goes on to the ECO stage and the GDS, but
+nothing after global route has been read, and no sign-off, flat timing or own check has run on this run.
+
+Figures
+=======
+
+Run top-r5's slack and offset are from its sign-off, and its mean arrival from its tree stage's database. The
+other two columns are on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run top-r5
+     - run top-r6 (tree stage)
+     - this run (tree stage)
+   * - own cells at synthesis
+     - 42,504
+     - 42,296
+     - 42,123
+   * - mean core_clk arrival at SS
+     - 858 ps
+     - 834 ps
+     - 901 ps
+   * - port registers, worst offset from the mean
+     - 86 ps at SS
+     - not reported
+     - 25.2 ps at SS, 43.7 ps at FF
+   * - setup WNS at SS
+     - -145.0 ps
+     - -87.8 ps
+     - -30.0 ps
+   * - hold WNS at FF
+     - -117.6 ps
+     - -47.1 ps
+     - -52.8 ps
+   * - global route overflow and wire
+     - 0, 1,247,468 um (routed)
+     - 0, 1,374,122 um
+     - 0, 1,470,613 um
+
+The picture of the tree (``runs/img/fec_top_r7_tree.png``) shows the trunk from the mux on the west edge through the
+west region to the root under the middle channel, the south branches to the beat gates and the north branch
+through the channel to the stream and lane taps.
+
+.. image:: img/fec_top_r7_tree.png
+
+Next
+====
+
+- Bring the insertion delay towards 450 ps at SS. The trunk (395 ps to the root) can run on the low-resistance
+  upper layers with fewer, larger stages. The delay chains that line the taps up with the latest sink grow with
+  the tile's own insertion (about 200 ps at SS, 273 ps mean), which a shallower tile tree would cut.
+- Keep the hold buffers through setup repair (``SKIP_BUFFER_REMOVAL``, now set).
+- Route with the tree once the beat registers' window closes at the tree stage, then run the ECO, sign-off, flat
+  timing and every own check on the routed top.
