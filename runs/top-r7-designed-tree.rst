@@ -131,7 +131,9 @@ Next
 
 - Bring the insertion delay towards 450 ps at SS. The trunk (395 ps to the root) can run on the low-resistance
   upper layers with fewer, larger stages. The delay chains that line the taps up with the latest sink grow with
-  the tile's own insertion (about 200 ps at SS, 273 ps mean), which a shallower tile tree would cut.
+  the tile's own insertion (273 ps mean at SS in the tile's sign-off). Inside the 40 by 80 um tile a match-stage
+  register is clocked through the pin, three buffers, its lane's gate and three more buffers (294 ps at SS), so a
+  tile tree with the gates next to the root and one level under each would cut that lead.
 - Keep the hold buffers through setup repair (``SKIP_BUFFER_REMOVAL``, now set).
 - Route with the tree once the beat registers' window closes at the tree stage, then run the ECO, sign-off, flat
   timing and every own check on the routed top.
