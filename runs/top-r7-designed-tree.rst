@@ -74,6 +74,21 @@ global route found 1,914 setup misses, mostly on beat registers, and met setup (
 the 9,665 hold buffers. No later stage repairs hold, so those paths reach sign-off with their hold misses.
 ``SKIP_BUFFER_REMOVAL`` is set for the next run.
 
+Flat timing at global route
+===========================
+
+``scripts/flat_timing.tcl`` ran on the global-route database (placement estimates, propagated clocks) with the
+tile's final database, and failed in every mode. 1,599 loaded nets had no estimate, the first of them a tap net of
+the designed tree, so the clock arrivals are not exact and the figures show only where the misses sit::
+
+    mode     corner setup WNS  hold WNS  into setup  into hold  out setup  out hold  no RC
+    func     SS        -148.7    -118.4       -68.8       75.7       21.5     142.4   1599
+    func     FF         147.9    -129.8       331.8        9.0      379.0      50.8   1599
+    shift    SS         721.8    -150.4      6445.6       75.7     7125.8     142.4   1599
+
+The hold misses follow the 1,281 hold buffers that global route removed. Paths into the tiles miss setup by
+68.8 ps at SS, and the paths out of them meet it.
+
 Detailed route
 ==============
 
