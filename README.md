@@ -44,7 +44,7 @@ top-r7 carry the closure changes, and neither has reached the top's sign-off yet
 | top clocks (`fec_top:clocks`) | run top-r5: port registers up to 86 ps from the mean (limit 44), clock slew 69.2 ps (limit 60) | The designed tree of run top-r7 gave 25.2 ps at SS, 43.7 ps at FF and 52.6 ps of slew on estimated wires, not yet signed off. |
 | top slew (`fec_top:electrical`) | run top-r5: 73 pins over 0.32 ns at SS, worst 0.395 ns | The routed ECO stage repairs slew on extracted wires, not yet run in a full flow. |
 | top static drop (`fec_top:ir`) | run top-r5: VDD_FEC 2.28%, VDD 2.15% (limit 2.1%) | The new grid read 1.83% and 1.53% on run top-r5's database, not yet signed off. |
-| flat timing (`scripts/flat_timing.tcl`) | run top-r5: setup -180.7 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF | Slew limits at the tile pins and no tile hold buffers on the beat inputs since run top-r6; not run since. |
+| flat timing (`scripts/flat_timing.tcl`) | run top-r5: setup -180.7 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7 at global route (estimates): setup -148.7 ps at SS, hold -129.8 ps at FF | Slew limits at the tile pins and no tile hold buffers on the beat inputs since run top-r6. The hold misses of run top-r7 follow the hold buffers that global route removed. |
 | tile abstract (`make abstract-check`) | run top-r5: views up to 171.5 ps better than flat timing | The views are characterised at realistic edges since run top-r6; not checked since. |
 | insertion delay (plan, not a sign-off check) | about 900 ps at SS in run top-r7 against about 450 | The trunk reaches the tree's root at 395 ps, and the tile gates lead the registers by the tile's own 200 ps. |
 
