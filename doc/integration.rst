@@ -480,8 +480,8 @@ The abstract leaves out these effects, each of which was seen in run top-r5.
   the tile's hold cell takes 265 ps.
 * The on-chip variation inside the tile on paths through its pins. The setup and hold values fold the tile's
   input paths and clock tree into one constant, which the top's 5% derates do not reach.
-* The paths inside the tile and their hold margins, which only the tile's own sign-off times (setup +20.5 ps at SS
-  and hold +11.2 ps at FF, SIGNOFF PASS in run top-r5).
+* The paths inside the tile and their hold margins, which only the tile's own sign-off times (setup +13.1 ps at SS
+  and hold +8.7 ps at FF, SIGNOFF PASS in run top-r6).
 * Crosstalk. Neither view nor the flat timing has coupling delay or noise.
 * The supply current and the tile's own drop. The Liberty has no power data, and it gives ``VDD`` and ``VSS`` as
   plain input pins without ``pg_pin`` groups.
@@ -531,34 +531,42 @@ one that sign-off read.
 Open items
 ==========
 
-The block is not signed off. ``fec_tile`` has a SIGNOFF PASS in run top-r5, and ``fec_top`` does not. The table
-gives the state of each open item in run top-r5. The first five stand with their figures in the project's pending
-list, and the last three concern the views handed off.
+The block is not signed off. ``fec_tile`` has a SIGNOFF PASS in run top-r6, and ``fec_top`` does not. The top's
+last sign-off is that of run top-r5. Runs top-r6 and top-r7 carry the fixes below and had not reached the top's
+sign-off when these notes were written. The README keeps the current list with each figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 40 40
 
    * - item
      - state in run top-r5
+     - since then
    * - setup and hold of the top
      - setup -145.0 ps at SS from ``phy_valid[7]`` through the OR of the eight ``phy_valid`` bits, hold -125.8 ps
-       at SS from each tile's clock enable register to the scan input of its relay register, and hold -117.6 ps at
-       FF on the AXI inputs
+       at SS from each tile's clock enable register to the scan input of its relay register, and hold -117.6 ps
+       at FF on the AXI inputs
+     - all three causes removed. At run top-r7's tree stage the beat registers miss setup by 30.0 ps and hold by
+       52.8 ps, because the 5% derate on the tree's 900 ps insertion takes about 90 ps of their 400 ps window
    * - clock spread at the port registers
      - up to 86 ps from the mean arrival at SS against 44 ps, and 69.2 ps of slew at the core reset synchroniser
        at TT against 60 ps
+     - the designed tree of run top-r7 gave 25.2 ps at SS, 43.7 ps at FF and 52.6 ps of slew on estimated wires
    * - slew
      - 73 pins over the limit at SS, worst 0.395 ns against 0.32 ns
+     - a routed ECO stage repairs slew on extracted wires
    * - static drop
-     - VDD 2.15% and VDD_FEC 2.28% against 2.1% in the top, and 2.44% on VDD_FEC with the tile's share against 2.4%
+     - VDD 2.15% and VDD_FEC 2.28% against 2.1% in the top, and 2.44% on VDD_FEC with the tile's share against
+       2.4%
+     - the new grid read 1.83% on VDD_FEC and 1.53% on VDD on run top-r5's database
    * - flat timing
-     - setup -180.7 ps at SS on a deinterleave wire from module 7 to tile 0, hold -125.8 ps at SS and -117.6 ps at
-       FF
+     - setup -180.7 ps at SS on a deinterleave wire from module 7 to tile 0, hold -125.8 ps at SS and -117.6 ps
+       at FF
+     - slew limits at the tile pins, no tile hold buffers on the beat inputs
    * - tile abstract
      - optimistic by up to 171.5 ps at SS against flat timing (see Tile abstract)
-   * - drop map of VSS
-     - ``scripts/ir_maps.py`` draws no map of VSS, so ``make handoff`` stops at the drop maps
+     - views characterised at 100 ps edges and 60 ps at ``clk``
    * - constraints
      - run top-r5 was constrained with the ``axi_clk`` window as source latency and with the tile's earlier
-       ``in_valid`` budget, so its views do not match the present constraints and ``make handoff`` refuses them
+       ``in_valid`` budget, so ``make handoff`` refuses its views
+     - a hand-off needs a run built and signed off on the present constraints
