@@ -33,8 +33,8 @@ top-r7 carry the closure changes, and neither has reached the top's sign-off yet
 | top routing and GDS | routed in all three modes | routed with no detailed-route violation (1,247,468 um) and a GDS; sign-off routing, DRC and traced LVS pass | top-r5 |
 | clamps on every tile output | exit criterion 2 | every tile output clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r5, CI step `clamps` |
 | power cycle with tile outputs unknown | exit criterion 3 | passes on the routed top's netlists of runs top-r4 and top-r5 once the bench no longer uses Icarus's `$isunknown` on concatenations (see the records); `tests/reset_x` passes | top-r4, top-r5 |
-| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI, tile-r4, top-r5 |
-| coverage | 90% of lines and branches | top 99.3% of lines, 99.2% of branches; tile 100% of both | tile-r4, top-r5 |
+| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI at commit a97f2a8, top-r6 (tile) |
+| coverage | 90% of lines and branches | top 99.3% of lines, 99.2% of branches; tile 100% of both | CI at commit a97f2a8, top-r6 (tile) |
 
 ## Open items
 
