@@ -140,7 +140,7 @@ file.
      - top-r6-tree-stage.rst
    * - top-r7
      - fec_top
-     - detailed route, still running at the end of the session
+     - detailed route, still running when recorded
      - -30.0 (tree), +0.004 (global route, after removing hold buffers)
      - -17,145 (tree)
      - -52.8 (tree)

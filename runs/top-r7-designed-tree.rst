@@ -92,10 +92,11 @@ The hold misses follow the 1,281 hold buffers that global route removed. Paths i
 Detailed route
 ==============
 
-Detailed routing ran on twelve threads. Its first pass ended with 28,131 violations after about 37 minutes, and the
-second pass had brought them to 26,970 at a third of its way when this record was written, at a pace that puts the
-end of routing past the end of this session. The run was left going. It goes on to the ECO stage and the GDS, but
-nothing after global route has been read, and no sign-off, flat timing or own check has run on this run.
+Detailed routing ran on twelve threads from 10:05. Its passes ended with 28,131, 9,068 and 7,826 violations, the
+first after about 37 minutes and the next two after about 30 minutes each, and the fourth pass stood at 6,188 a
+third of its way in at 11:54. The run was left going, and it goes on by itself to the ECO stage and the GDS. Nothing
+after global route had been read when this record was written, and no sign-off, routed flat timing or own check
+has run on this run.
 
 Figures
 =======
