@@ -145,11 +145,14 @@ through the channel to the stream and lane taps.
 Next
 ====
 
-- Bring the insertion delay towards 450 ps at SS. The trunk (395 ps to the root) can run on the low-resistance
-  upper layers with fewer, larger stages. The delay chains that line the taps up with the latest sink grow with
-  the tile's own insertion (273 ps mean at SS in the tile's sign-off). Inside the 40 by 80 um tile a match-stage
-  register is clocked through the pin, three buffers, its lane's gate and three more buffers (294 ps at SS), so a
-  tile tree with the gates next to the root and one level under each would cut that lead.
+- Bring the insertion delay towards 450 ps at SS. The tile clock pins are reached at 652.6 ps on average at SS, and
+  every register must wait the tile's own insertion after them, so the tile path sets the whole tree's latency.
+  Feeding the tile gates from the root without the branch and its buffer, and a shallower tile tree, both cut it.
+  Inside the 40 by 80 um tile a match-stage register is clocked through the pin, three buffers, its lane's gate
+  and three more buffers (294 ps at SS, 273 ps mean in the tile's sign-off), so a tile tree with the gates next to
+  the root and one level under each would cut that lead. The tile's stock tree with sink clusters of 60 (a one-off
+  trial on its placement) gave 288.7 ps, no better. The trunk (395 ps to the root) can run on the low-resistance
+  upper layers with fewer, larger stages.
 - Keep the hold buffers through setup repair (``SKIP_BUFFER_REMOVAL``, now set).
 - Route with the tree once the beat registers' window closes at the tree stage, then run the ECO, sign-off, flat
   timing and every own check on the routed top.
