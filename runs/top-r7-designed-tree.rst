@@ -150,8 +150,9 @@ Next
   Feeding the tile gates from the root without the branch and its buffer, and a shallower tile tree, both cut it.
   Inside the 40 by 80 um tile a match-stage register is clocked through the pin, three buffers, its lane's gate
   and three more buffers (294 ps at SS, 273 ps mean in the tile's sign-off), so a tile tree with the gates next to
-  the root and one level under each would cut that lead. The tile's stock tree with sink clusters of 60 (a one-off
-  trial on its placement) gave 288.7 ps, no better. The trunk (395 ps to the root) can run on the low-resistance
+  the root and one level under each would cut that lead. The tile's stock builder with sink clusters of 60 (a one-off
+  trial on its placement) gave a mean of 288.7 ps on placement estimates, and the default settings were not
+  measured on the same estimates. The trunk (395 ps to the root) can run on the low-resistance
   upper layers with fewer, larger stages.
 - Keep the hold buffers through setup repair (``SKIP_BUFFER_REMOVAL``, now set).
 - Route with the tree once the beat registers' window closes at the tree stage, then run the ECO, sign-off, flat
