@@ -140,11 +140,11 @@ file.
      - top-r6-tree-stage.rst
    * - top-r7
      - fec_top
-     - detailed route, still running when recorded
-     - -30.0 (tree), +0.004 (global route, after removing hold buffers)
+     - detailed route (0 violations), ECO still running when recorded
+     - -30.0 (tree), +0.004 (global route, after removing hold buffers), -97.3 (routed, extracted)
      - -17,145 (tree)
-     - -52.8 (tree)
+     - -52.8 (tree), -171.0 (routed, extracted)
      - 0
-     - not read
+     - 0 (router)
      - not recorded
      - top-r7-designed-tree.rst

@@ -89,14 +89,23 @@ the designed tree, so the clock arrivals are not exact and the figures show only
 The hold misses follow the 1,281 hold buffers that global route removed. Paths into the tiles miss setup by
 68.8 ps at SS, and the paths out of them meet it.
 
-Detailed route
-==============
+Detailed route and ECO
+======================
 
-Detailed routing ran on twelve threads from 10:05. Its passes ended with 28,131, 9,068 and 7,826 violations, the
-first after about 37 minutes and the next two after about 30 minutes each, and the fourth pass stood at 6,188 a
-third of its way in at 11:54. The run was left going, and it goes on by itself to the ECO stage and the GDS. Nothing
-after global route had been read when this record was written, and no sign-off, routed flat timing or own check
-has run on this run.
+Detailed routing ran on twelve threads from 10:05. Its first passes ended with 28,131, 9,068, 7,826 and 458
+violations, and the eighth pass left none, at 1,335,019 um of wire and 966,442 vias. The route stage as a whole,
+global route and its repair included, took 10,127 s.
+
+The routed ECO stage then read its extracted wires back and found, with the flow's constraints::
+
+    ECO before: 42 slew and 0 capacitance misses, setup WNS -97.3 ps, hold WNS -171.0 ps
+    Found 397 slew violations.            (with the 20% margin)
+    Inserted 464 buffers in 360 nets.
+    ECO: 1048 nets routed again
+
+Its detailed route of the changed nets was still running when this record was written, and the run goes on by
+itself to the GDS. No sign-off, routed flat timing or own check has run on this run. The hold figure follows the
+1,281 hold buffers that global route removed.
 
 Figures
 =======
