@@ -30,7 +30,7 @@ top-r7 carry the closure changes, and neither has reached the top's sign-off yet
 | static IR drop, tile share | 0.3% | 0.178% (1.25 mV, VDD) | top-r6 |
 | static IR drop, top share | 2.1% on VDD and VDD_FEC | 2.15% on VDD and 2.28% on VDD_FEC (both open), 1.98% on VSS | top-r5 |
 | tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | top-r6 |
-| top routing and GDS | routed in all three modes | routed with no detailed-route violation (1,247,468 um) and a GDS; sign-off routing, DRC and traced LVS pass | top-r5 |
+| top routing and GDS | routed in all three modes | run top-r5: routed with no detailed-route violation (1,247,468 um) and a GDS, sign-off routing, DRC and traced LVS pass; run top-r7: routed with no detailed-route violation (1,335,019 um), GDS and sign-off still to come | top-r5, top-r7 |
 | clamps on every tile output | exit criterion 2 | every tile output clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r5, CI step `clamps` |
 | power cycle with tile outputs unknown | exit criterion 3 | passes on the routed top's netlists of runs top-r4 and top-r5 once the bench no longer uses Icarus's `$isunknown` on concatenations (see the records); `tests/reset_x` passes | top-r4, top-r5 |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI at commit a97f2a8, top-r6 (tile) |
@@ -42,7 +42,7 @@ top-r7 carry the closure changes, and neither has reached the top's sign-off yet
 |---|---|---|
 | top setup and hold (`fec_top:slack`) | run top-r5: setup -145.0 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7's tree stage: setup -30.0 ps at SS, hold -52.8 ps at FF | The three causes of run top-r5 are fixed in the RTL, the scan order and the SDC. What remains is the beat registers' 400 ps PHY window, which loses about 90 ps to the 5% derate on the tree's 900 ps insertion. The plan's 450 ps insertion is the fix, and it is not reached yet. |
 | top clocks (`fec_top:clocks`) | run top-r5: port registers up to 86 ps from the mean (limit 44), clock slew 69.2 ps (limit 60) | The designed tree of run top-r7 gave 25.2 ps at SS, 43.7 ps at FF and 52.6 ps of slew on estimated wires, not yet signed off. |
-| top slew (`fec_top:electrical`) | run top-r5: 73 pins over 0.32 ns at SS, worst 0.395 ns | The routed ECO stage repairs slew on extracted wires, not yet run in a full flow. |
+| top slew (`fec_top:electrical`) | run top-r5: 73 pins over 0.32 ns at SS, worst 0.395 ns | The routed ECO stage repairs slew on extracted wires. In run top-r7 it found 42 misses and repaired 360 nets with the 20% margin; its result had not been read when this was written. |
 | top static drop (`fec_top:ir`) | run top-r5: VDD_FEC 2.28%, VDD 2.15% (limit 2.1%) | The new grid read 1.83% and 1.53% on run top-r5's database, not yet signed off. |
 | flat timing (`scripts/flat_timing.tcl`) | run top-r5: setup -180.7 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7 at global route (estimates): setup -148.7 ps at SS, hold -129.8 ps at FF | Slew limits at the tile pins and no tile hold buffers on the beat inputs since run top-r6. The hold misses of run top-r7 follow the hold buffers that global route removed. |
 | tile abstract (`make abstract-check`) | run top-r5: views up to 171.5 ps better than flat timing | The views are characterised at realistic edges since run top-r6; not checked since. |
