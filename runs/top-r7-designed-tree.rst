@@ -5,7 +5,8 @@ Run top-r7: designed clock tree, new grid and routed ECO
 Run top-r7 took the top from synthesis to GDS in a worktree, on the tile of run top-r6, which had signed off. Its
 placement ran at commit 0f590b6, its tree stage with the designed ``core_clk`` tree of commit 1e7c8db (two edits
 to that commit's scripts came after the stage ran, a guard on the mux names and a line wrap), and its routing,
-ECO and final stages at commit 1e7c8db.
+ECO and final stages at commit 1e7c8db. The tree stage's stamp was then written by hand with the digest of the
+committed scripts, so that routing started without building the tree again.
 
 Changes from run top-r6
 =======================
