@@ -140,11 +140,12 @@ file.
      - top-r6-tree-stage.rst
    * - top-r7
      - fec_top
-     - detailed route (0 violations), ECO still running when recorded
-     - -30.0 (tree), +0.004 (global route, after removing hold buffers), -97.3 (routed, extracted)
+     - GDS without the ECO (its routing diverged), whole sign-off run: SIGNOFF FAIL, 728 clock nets without
+       parasitics
+     - -30.0 (tree), +0.004 (global route, after removing hold buffers), -97.3 (sign-off)
      - -17,145 (tree)
-     - -52.8 (tree), -171.0 (routed, extracted)
+     - -52.8 (tree), -191.2 (sign-off, shift at SS)
      - 0
-     - 0 (router)
+     - 0 (router), 0 sign-off markers
      - not recorded
      - top-r7-designed-tree.rst

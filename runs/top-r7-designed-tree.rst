@@ -104,9 +104,38 @@ The routed ECO stage then read its extracted wires back and found, with the flow
     Inserted 464 buffers in 360 nets.
     ECO: 1048 nets routed again
 
-Its detailed route of the changed nets was still running when this record was written, and the run goes on by
-itself to the GDS. No sign-off, routed flat timing or own check has run on this run. The hold figure follows the
-1,281 hold buffers that global route removed.
+Its detailed route then went wrong. The first pass read 853,147 guides, one set for every net and not only for
+the 1,048 that had lost their wires, and went from no violation at 10% of the die to 746,462 at 20% and 2,103,729
+at 30% (36 GB), so it was stopped. In a fresh session ``global_route -start_incremental`` routes every net again,
+and the detailed router then routes nets that still have their wires. The ECO stage is being reworked so that
+only the touched nets are routed.
+
+Sign-off without the ECO
+========================
+
+The routed database went to its GDS without the ECO (``do-finish do-gds`` at commit 1e7c8db), and sign-off ran on
+it (``signoff run signoff/fec_top.toml -j 10``, 72 minutes, not recorded). It ended in SIGNOFF FAIL::
+
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  grid         9 of 9 items passed
+    PASS  routing      6 of 6 items passed
+    ERROR rtl          Cannot add cell `\axi_clock_tap' because a signal with the same name was already created
+    FAIL  parasitics   728 of 73669 loaded nets have no or partial parasitics: axi_clock_tap,
+                       core_clock_stream_west, core_clock_stream_east, core_clock_south_east, ...
+    OPEN  clocks       port_skew/func/SS/core_clk: 99.3 ps (at most 44.4), 362 of 7897 port registers over
+    OPEN  electrical   slew/func/SS: 42 pins over, worst place20390/A 0.357 ns (at most 0.32)
+    OPEN  slack        setup/func/SS -97.3 ps (flag copy to u_tile0/in_data[386]);
+                       hold/func/SS -150.9 ps, hold/func/FF -139.8 ps, hold/shift/SS -191.2 ps
+
+The grid of 1.92 um straps and the new via stacks passed DRC, LVS and the grid checks, the first sign-off of that
+grid. The rest of the verdict follows one naming defect in the designed tree. Its script named each new
+buffer's output net after the buffer. A SPEF node of a net is written NET:INDEX, which the reader took for a
+pin of the instance of that name, so 728 clock nets lost their parasitics (warning STA-1652 in every session
+that read the SPEF, including the ECO's), and Yosys refused the netlist, which stopped the RTL, structure,
+crossings, equivalence, gate-level simulation and power checks, and with power the IR check. The clock figures
+and the timing above therefore count only part of the tree's wires. The hold misses follow the 1,281 hold
+buffers that global route removed.
 
 Figures
 =======
