@@ -8,13 +8,15 @@ set block $tree_block
 set microns $tree_microns
 source /opt/signoff/sdc.tcl
 
-# New buffer at x y (um) on input_net, driving the given loads from a net of the same name
+# New buffer at x y (um) on input_net, driving the given loads
+# The new net must not share the buffer's name. A SPEF node of a net is written as NET:INDEX, which the reader
+# takes for a pin of an instance of that name, and drops (STA-1652) with the parasitics behind it.
 proc add_buffer {name cell x y input_net loads} {
   set master [[ord::get_db] findMaster $cell]
   set buffer [odb::dbInst_create $::tree_block $master $name]
   $buffer setLocation [expr { int($x * $::tree_microns) }] [expr { int($y * $::tree_microns) }]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $::tree_block $name]
+  set output [odb::dbNet_create $::tree_block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $output
@@ -185,9 +187,10 @@ set net [add_buffer core_clock_trunk0 BUFx24_ASAP7_75t_R [expr { $mux_x + 3.0 }]
 set stages [expr { int(ceil($length / 100.0)) }]
 for { set stage 1 } { $stage <= $stages } { incr stage } {
   set remaining [expr { $length * $stage / $stages }]
+  lassign [lindex $corners end] x y
   foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
     set span [expr { abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1]) }]
-    if { $remaining <= $span } {
+    if { $remaining < $span } {
       set fraction [expr { $span > 0 ? $remaining / $span : 0.0 }]
       set x [expr { [lindex $start 0] + $fraction * ([lindex $end 0] - [lindex $start 0]) }]
       set y [expr { [lindex $start 1] + $fraction * ([lindex $end 1] - [lindex $start 1]) }]
@@ -201,41 +204,37 @@ for { set stage 1 } { $stage <= $stages } { incr stage } {
 set root_net $net
 
 # Branches
-# The root feeds a buffer a quarter of the row to each side in the south band, for the beat gates, and one at
-# the north end of the channel in the middle of the row. That one feeds the lane tap and a buffer a quarter of
-# the row to each side for the stream gates.
-set quarter [expr { ($row_east - $row_west) / 4.0 }]
-set south_west {}
-set south_east {}
-foreach iterm $beat_gates {
-  if { [lindex [location $iterm] 0] < $middle_x } {
-    lappend south_west $iterm
-  } else {
-    lappend south_east $iterm
+# The tile clock pins are the latest sinks, since every tile register follows its pin by the tile's own
+# insertion delay, so the root drives only the two tile branches and a hub beside it. The hub feeds one buffer
+# in the middle of each half of the beat gates and one at the north end of the middle channel. Each beat half
+# feeds one buffer per quarter of the beat gates, and the delay of a quarter's 16 gates is made up ahead of that
+# buffer, so that they share one chain.
+proc halves {iterms} {
+  set sorted [lsort -real -index 1 [lmap iterm $iterms { list $iterm [lindex [location $iterm] 0] }]]
+  set half [expr { [llength $sorted] / 2 }]
+  return [list [lmap pair [lrange $sorted 0 $half-1] { lindex $pair 0 }] \
+    [lmap pair [lrange $sorted $half end] { lindex $pair 0 }]]
+}
+foreach side {west east} gates [halves $tile_gates] {
+  add_buffer core_clock_tile_$side BUFx24_ASAP7_75t_R {*}[centre $gates] $root_net $gates
+}
+set hub_net [add_buffer core_clock_hub BUFx24_ASAP7_75t_R [expr { $middle_x + 2.0 }] $south_y $root_net {}]
+set beat_quarters {}
+foreach side {west east} gates [halves $beat_gates] {
+  set half_net [add_buffer core_clock_beat_$side BUFx24_ASAP7_75t_R {*}[centre $gates] $hub_net {}]
+  foreach part [halves $gates] index {0 1} {
+    add_buffer core_clock_beat_$side$index BUFx24_ASAP7_75t_R {*}[centre $part] $half_net $part
+    lappend beat_quarters [[$block findInst core_clock_beat_$side$index] findITerm A]
   }
 }
-add_buffer core_clock_south_west BUFx24_ASAP7_75t_R [expr { $middle_x - $quarter }] $south_y $root_net $south_west
-add_buffer core_clock_south_east BUFx24_ASAP7_75t_R [expr { $middle_x + $quarter }] $south_y $root_net $south_east
 set north_loads [concat $stream_gates [list [[$block findInst core_clock_lane_tap] findITerm A]]]
-set north_net [add_buffer core_clock_north BUFx24_ASAP7_75t_R $middle_x $north_y $root_net $north_loads]
-set stream_west {}
-set stream_east {}
-foreach iterm $stream_gates {
-  if { [lindex [location $iterm] 0] < $middle_x } {
-    lappend stream_west $iterm
-  } else {
-    lappend stream_east $iterm
-  }
+set north_net [add_buffer core_clock_north BUFx24_ASAP7_75t_R $middle_x $north_y $hub_net $north_loads]
+foreach side {west east} gates [halves $stream_gates] {
+  add_buffer core_clock_stream_$side BUFx24_ASAP7_75t_R {*}[centre $gates] $north_net $gates
 }
-add_buffer core_clock_stream_west BUFx24_ASAP7_75t_R [expr { $middle_x - $quarter }] $north_y $north_net \
-  $stream_west
-add_buffer core_clock_stream_east BUFx24_ASAP7_75t_R [expr { $middle_x + $quarter }] $north_y $north_net \
-  $stream_east
 
-# Taps and tile gates to the nearest buffer of the tree's top
-# A tile gate hangs from the root or a south branch, not the trunk, because a long delay chain would then make
-# up the difference, and such a chain is twice as slow at SS as at FF while the tiles' own insertion delay is
-# 1.76 times.
+# Taps to the nearest buffer of the tree's top
+# Each tap hangs from a feeder beside that buffer, so that the tap's wire does not load the tree's top.
 proc nearest {input points} {
   lassign [location $input] x y
   set distance 1e9
@@ -249,16 +248,17 @@ proc nearest {input points} {
   return $found
 }
 set branch_points [lmap instance [$block getInsts] {
-  expr { [regexp {^core_clock_(trunk|root|south_|north|stream_)} [$instance getName]] ? $instance : [continue] }
+  expr { [regexp {^core_clock_(trunk|root|hub|north|stream_|tile_|beat_(west|east)$)} [$instance getName]] ?
+    $instance : [continue] }
 }]
-set south_points [lmap instance $branch_points {
-  expr { [regexp {^core_clock_(root|south_)} [$instance getName]] ? $instance : [continue] }
-}]
-foreach input [concat $tap_inputs $tile_gates] {
-  set points [expr { $input in $tile_gates ? $south_points : $branch_points }]
-  set point [nearest $input $points]
+foreach input $tap_inputs {
+  set point [nearest $input $branch_points]
+  set feeder core_clock_feed_[$point getName]
+  if { [$block findInst $feeder] == "NULL" } {
+    add_buffer $feeder BUFx24_ASAP7_75t_R {*}[location [$point findITerm Y]] [[$point findITerm Y] getNet] {}
+  }
   $input disconnect
-  $input connect [[$point findITerm Y] getNet]
+  $input connect [[[$block findInst $feeder] findITerm Y] getNet]
 }
 
 # axi_clk tap
@@ -300,7 +300,10 @@ timing_update
 # and the last stage of each is then resized to trim what is left.
 global top_sinks chains
 set top_sinks {}
-foreach iterm [concat $beat_gates $stream_gates] {
+foreach iterm $beat_quarters {
+  dict set top_sinks $iterm [leaf_registers [[[$iterm getInst] findITerm Y] getNet]]
+}
+foreach iterm $stream_gates {
   dict set top_sinks $iterm [leaf_registers [[[$iterm getInst] findITerm GCLK] getNet]]
 }
 dict for {name net} $taps {
@@ -336,13 +339,32 @@ proc remove_stage {iterm} {
   dict set ::chains $iterm [lrange [dict get $::chains $iterm] 0 end-1]
 }
 
-set latest 0.0
+# Beat gates within a quarter
+# The gates of a quarter differ by up to 50 ps at SS, so each one gets BUFx4 stages (about 30 ps each) up to the
+# latest of its quarter before the quarter's chain is sized. A second round overshot, since the latest gate moves.
+set trims 0
+foreach quarter $beat_quarters {
+  set gates [loads [[[$quarter getInst] findITerm Y] getNet]]
+  set times [lmap gate $gates { dict get [arrival [leaf_registers [[[$gate getInst] findITerm GCLK] getNet]]] slow }]
+  set top [tcl::mathfunc::max {*}$times]
+  foreach gate $gates time $times {
+    lassign [location $gate] x y
+    for { set stage 0 } { $stage < int(round(($top - $time) / 30.0)) } { incr stage } {
+      add_buffer core_clock_trim[incr trims] BUFx4_ASAP7_75t_R $x $y [$gate getNet] [list $gate]
+    }
+  }
+}
+timing_update
+
 set chains {}
 set step {}
 dict for {iterm registers} $top_sinks {
-  set time [dict get [expected $iterm] slow]
   dict set chains $iterm {}
   dict set step $iterm 45.0
+}
+set latest 0.0
+dict for {iterm registers} $top_sinks {
+  set time [dict get [expected $iterm] slow]
   if { $time > $latest } {
     set latest $time
     set latest_sink [[$iterm getInst] getName]
@@ -412,13 +434,6 @@ dict for {iterm chain} $chains {
   [$block findInst [lindex $chain end]] swapMaster [[ord::get_db] findMaster $best]
 }
 
-# The tile's clock enable register moves onto its gate's clock net after the tree is built. A gate with no
-# chain would leave it on a branch net, where it saw 83 ps of slew, so such a gate gets one stage all the same.
-foreach gate $tile_gates {
-  if { ![llength [dict get $chains $gate]] } {
-    add_stage $gate
-  }
-}
 timing_update
 dict for {iterm registers} $top_sinks {
   set times [expected $iterm]
