@@ -245,6 +245,10 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # repair with no bound ran on them for over ten minutes with no gain. Hold repair runs in full.
 estimate_parasitics -placement
 repair_timing_helper -setup -max_iterations 300
+source [file join [file dirname $::env(TOP_FLOW_SDC)] hold_cells.tcl]
+set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+fix_hold_at PHY [phy_endpoints] $hold_cells $::env(HOLD_SLACK_MARGIN)
+fix_hold_at Other [hold_endpoints $::env(HOLD_SLACK_MARGIN)] $hold_cells $::env(HOLD_SLACK_MARGIN)
 repair_timing_helper -hold
 
 detailed_placement

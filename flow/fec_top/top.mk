@@ -150,7 +150,7 @@ top-image: top-place
 		$(TOP_ROOT)/runs/img/fec_top_place.png
 
 # Clock trees, the axi_clk balancing delay and timing repair
-TOP_CTS_IN = $(TOP_STAMPS)/place $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/cts_report.tcl $(TOP_SDC_FILES) $(TOP_ROOT)/flow/common/rc.tcl
+TOP_CTS_IN = $(TOP_STAMPS)/place $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/hold_cells.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/cts_report.tcl $(TOP_SDC_FILES) $(TOP_ROOT)/flow/common/rc.tcl
 
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_CTS_IN),$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts && \
