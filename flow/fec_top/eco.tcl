@@ -18,12 +18,31 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 # Timing sees the extracted wires only once they are read back as SPEF.
+# Extraction reorders every net's wire in place and drops the router's patches on the way. The detailed router
+# then read 151,000 violations on the tile's untouched nets, so each wire is copied first and put back after.
 define_process_corner -ext_model_index 0 X
 proc extract_wires {} {
+  set block [ord::get_db_block]
+  set copies {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      lappend copies $net $copy
+    }
+  }
+
   set spef $::env(RESULTS_DIR)/5_route_eco.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   read_spef $spef
+
+  foreach {net copy} $copies {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    $net setWireOrdered 0
+  }
 }
 extract_wires
 
@@ -43,12 +62,32 @@ foreach instance [$block getInsts] {
 }
 
 # Edits
-# Hold is repaired after the tree and at global route. On run top-r5's routed database hold repair here went
-# past 1,300 rounds on one scan input (-30 ps) without inserting a buffer, so it is left out.
+# Hold misses get delay cells at their endpoints, sized on the extracted wires. The stock hold repair went past
+# 1,300 rounds on run top-r5's routed database on one scan input without inserting a buffer.
 remove_fillers
 global_route -start_incremental
 repair_design_helper
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+source $::env(TOP_FLOW_DIR)/hold_cells.tcl
+set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+fix_hold_at Routed [hold_endpoints 0] $hold_cells 0 {}
+eco_summary repaired
+
+# Legalise only the new and resized cells
+# Cells that the edits left alone are locked, so that legalising does not move them and break their wires.
+set statuses {}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  set now [list [$instance getLocation] [[$instance getMaster] getName]]
+  if { [dict exists $before $name] && [dict get $before $name] == $now && [$instance getPlacementStatus] == "PLACED" } {
+    $instance setPlacementStatus LOCKED
+    lappend statuses $instance
+  }
+}
 detailed_placement
+foreach instance $statuses {
+  $instance setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets of new, moved or resized cells lose their detailed wires and are routed again
@@ -74,13 +113,44 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if { [env_var_exists_and_non_empty OR_SEED] } {
-  lappend route_args -or_seed $::env(OR_SEED)
+proc wire_signature { net } {
+  set wire [$net getWire]
+  set data [$wire count]
+  for { set i 0 } { $i < [$wire length] } { incr i } {
+    lappend data [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $data
 }
-detailed_route {*}$route_args
-if { ![design_is_routed] } {
-  utl::error FLW 752 "ECO: nets left unrouted"
+
+# Detailed routing, when the edits changed a net
+# The database keeps the route stage's guides for every net, and the detailed router takes up every net that
+# has guides (track assignment on the tile then laid 74,000 wires instead of 371). Nets that kept their wires
+# lose their guides, so only the touched nets are routed.
+if { [dict size $touched] } {
+  set kept [dict create]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      dict set kept [$net getName] [wire_signature $net]
+      $net clearGuides
+    }
+  }
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+  if { [env_var_exists_and_non_empty OR_SEED] } {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+  if { ![design_is_routed] } {
+    utl::error FLW 752 "ECO: nets left unrouted"
+  }
+  set altered 0
+  dict for {name signature} $kept {
+    set net [$block findNet $name]
+    if { [$net getWire] == "NULL" || [wire_signature $net] != $signature } {
+      incr altered
+    }
+  }
+  utl::info FLW 753 "ECO: detailed route changed $altered of [dict size $kept] wires it was not asked to route"
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -13,3 +13,8 @@ if { [info commands ::repair_timing_setup_and_hold] == "" } {
     repair_timing_setup_and_hold -setup -max_iterations 300 {*}$args
   }
 }
+
+# Slew margin of the repair at global route
+# After repair here had aimed 20% under the 0.32 ns limit, run top-r7's sign-off found 42 pins on long nets
+# up to 0.357 ns at SS, 1.39 times the aim, so this repair aims 30% under the limit.
+set ::env(SLEW_MARGIN) 30
