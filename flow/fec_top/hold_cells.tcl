@@ -12,9 +12,11 @@ proc endpoint_slacks {pins} {
     dict set slacks [get_full_name $pin] {hold_fast 1e6 hold_slow 1e6 setup_slow 1e6}
   }
   foreach {key corner delay} {hold_fast fast min hold_slow slow min setup_slow slow max} {
+    # One path for each endpoint and path group, so an endpoint in two groups keeps the worse
     foreach path [find_timing_paths -path_delay $delay -corner $corner -to $pins -group_path_count 100000 \
         -endpoint_path_count 1] {
-      dict set slacks [get_full_name [get_property $path endpoint]] $key [get_property $path slack]
+      set name [get_full_name [get_property $path endpoint]]
+      dict set slacks $name $key [expr { min([dict get $slacks $name $key], [get_property $path slack]) }]
     }
   }
   return $slacks
