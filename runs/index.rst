@@ -149,3 +149,14 @@ file.
      - 0 (router), 0 sign-off markers
      - not recorded
      - top-r7-designed-tree.rst
+   * - top-r8
+     - fec_top
+     - tree trials c1 to c4 on run top-r7's placement, then placement, tree and global route; detailed route
+       running when recorded
+     - -32.2 (tree), -5.7 (global route)
+     - -151 (tree)
+     - -3.2 (tree)
+     - 0
+     - not reached
+     - not recorded
+     - top-r8-tree-and-hold.rst

@@ -12,8 +12,9 @@ over AXI4-Lite.
 
 **The design is not signed off.** `fec_tile` has a SIGNOFF PASS (run top-r6, whose figures `runs/signoff.csv`
 holds); `fec_top` does not. The open items are listed below and in `signoff/pending`, each with its figure, and the
-runs are recorded in `runs/`. The top's sign-off figures in the table are still those of run top-r5. Runs top-r6 and
-top-r7 carry the closure changes, and neither has reached the top's sign-off yet.
+runs are recorded in `runs/`. The top's recorded sign-off figures in the table are still those of run top-r5. Run
+top-r7's sign-off (not recorded) failed on a naming defect of its clock tree, and run top-r8, which carries the
+fixes, had reached detailed routing when this was written.
 
 ## Targets and results
 
@@ -30,7 +31,7 @@ top-r7 carry the closure changes, and neither has reached the top's sign-off yet
 | static IR drop, tile share | 0.3% | 0.178% (1.25 mV, VDD) | top-r6 |
 | static IR drop, top share | 2.1% on VDD and VDD_FEC | 2.15% on VDD and 2.28% on VDD_FEC (both open), 1.98% on VSS | top-r5 |
 | tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | top-r6 |
-| top routing and GDS | routed in all three modes | run top-r5: routed with no detailed-route violation (1,247,468 um) and a GDS, sign-off routing, DRC and traced LVS pass; run top-r7: routed with no detailed-route violation (1,335,019 um), GDS and sign-off still to come | top-r5, top-r7 |
+| top routing and GDS | routed in all three modes | run top-r5: routed with no detailed-route violation (1,247,468 um) and a GDS, sign-off routing, DRC and traced LVS pass; run top-r7: routed with no detailed-route violation (1,335,019 um), GDS, and sign-off DRC, traced LVS, routing and grid checks pass on the new grid | top-r5, top-r7 |
 | clamps on every tile output | exit criterion 2 | every tile output clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r5, CI step `clamps` |
 | power cycle with tile outputs unknown | exit criterion 3 | passes on the routed top's netlists of runs top-r4 and top-r5 once the bench no longer uses Icarus's `$isunknown` on concatenations (see the records); `tests/reset_x` passes | top-r4, top-r5 |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI at commit a97f2a8, top-r6 (tile) |
@@ -40,13 +41,15 @@ top-r7 carry the closure changes, and neither has reached the top's sign-off yet
 
 | item | figure | cause and state |
 |---|---|---|
-| top setup and hold (`fec_top:slack`) | run top-r5: setup -145.0 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7's tree stage: setup -30.0 ps at SS, hold -52.8 ps at FF | The three causes of run top-r5 are fixed in the RTL, the scan order and the SDC. What remains is the beat registers' 400 ps PHY window, which loses about 90 ps to the 5% derate on the tree's 900 ps insertion. The plan's 450 ps insertion is the fix, and it is not reached yet. |
-| top clocks (`fec_top:clocks`) | run top-r5: port registers up to 86 ps from the mean (limit 44), clock slew 69.2 ps (limit 60) | The designed tree of run top-r7 gave 25.2 ps at SS, 43.7 ps at FF and 52.6 ps of slew on estimated wires, not yet signed off. |
-| top slew (`fec_top:electrical`) | run top-r5: 73 pins over 0.32 ns at SS, worst 0.395 ns | The routed ECO stage repairs slew on extracted wires. In run top-r7 it found 42 misses and repaired 360 nets with the 20% margin; its result had not been read when this was written. |
-| top static drop (`fec_top:ir`) | run top-r5: VDD_FEC 2.28%, VDD 2.15% (limit 2.1%) | The new grid read 1.83% and 1.53% on run top-r5's database, not yet signed off. |
-| flat timing (`scripts/flat_timing.tcl`) | run top-r5: setup -180.7 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7 at global route (estimates): setup -148.7 ps at SS, hold -129.8 ps at FF | Slew limits at the tile pins and no tile hold buffers on the beat inputs since run top-r6. The hold misses of run top-r7 follow the hold buffers that global route removed. |
+| top setup and hold (`fec_top:slack`) | run top-r5 sign-off: setup -145.0 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7 sign-off (728 clock nets without parasitics): setup -97.3 ps, hold -191.2 ps; run top-r8 tree stage: setup -32.2 ps at SS (TNS -151 ps), hold -3.2 ps at FF, and -5.7 ps of setup after global route | The PHY window is met at the tree stage by endpoint delay cells sized at SS and FF, which replaced the stock hold repair there (it counted its buffers' setup cost at FF and left two HB4 where one was needed). What is left are AXI crossings and the enables of two beat clock gates. Not yet signed off. |
+| top clocks (`fec_top:clocks`) | run top-r5: port registers up to 86 ps from the mean (limit 44), clock slew 69.2 ps (limit 60); run top-r7 sign-off: 99.3 ps, counted without the tree's wires | Run top-r8's tree stage: 35.1 ps at SS, 32.7 ps at FF, none over, 52.7 ps of slew, on estimated wires. |
+| clock tree net names | run top-r7 sign-off: 728 nets without parasitics, netlist refused by Yosys | The tree script named each net after its buffer, which SPEF cannot tell apart. Fixed in run top-r8; the fix is seen only once that run is signed off. |
+| top slew (`fec_top:electrical`) | run top-r5: 73 pins over 0.32 ns at SS, worst 0.395 ns; run top-r7 sign-off: 42 pins, worst 0.357 ns | Repair at global route aims 30% under the limit since run top-r8 (367 misses found, 704 buffers). |
+| routed ECO stage (`make top-eco`) | run top-r7: its detailed route reached 2,103,729 violations at 30% of the first pass and was stopped; tile trial: 105 violations left after four passes | Extraction rewrote every wire in place, and every net kept its guides. Both are fixed, and the ECO routes only when a net changed. The 105 spacing violations between rails and double-spaced clock nets on the tile are not explained yet. |
+| top static drop (`fec_top:ir`) | run top-r5: VDD_FEC 2.28%, VDD 2.15% (limit 2.1%) | The new grid read 1.83% and 1.53% on run top-r5's database. Run top-r7's sign-off passed DRC, LVS and the grid checks on it, but could not compute its drop, since the power check failed on the netlist. |
+| flat timing (`scripts/flat_timing.tcl`) | run top-r5: setup -180.7 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7 at global route (estimates): setup -148.7 ps at SS, hold -129.8 ps at FF | Slew limits at the tile pins and no tile hold buffers on the beat inputs since run top-r6. |
 | tile abstract (`make abstract-check`) | run top-r5: views up to 171.5 ps better than flat timing | The views are characterised at realistic edges since run top-r6; not checked since. |
-| insertion delay (plan, not a sign-off check) | about 900 ps at SS in run top-r7 against about 450 | The trunk reaches the tree's root at 395 ps, and the tile gates lead the registers by the tile's own 200 ps. |
+| insertion delay (plan, not a sign-off check) | 838.6 ps at SS in run top-r8 (919.9 in run top-r7) against about 450 | The trunk reaches the root at about 375 ps, and the lane counters, the stream banks and the tiles (through their own 249 ps) all come in near 830 ps. A shallower tile tree (143 ps) was tried and not adopted: it failed shift-mode hold at the tile's beat inputs, and the tiles no longer set the latest arrival. |
 
 ## Outlines and RTL freeze
 
