@@ -532,8 +532,9 @@ Open items
 ==========
 
 The block is not signed off. ``fec_tile`` has a SIGNOFF PASS in run top-r6, and ``fec_top`` does not. The top's
-last sign-off is that of run top-r5. Runs top-r6 and top-r7 carry the fixes below and had not reached the top's
-sign-off when these notes were written. The README keeps the current list with each figure.
+last recorded sign-off is that of run top-r5. Run top-r7 reached sign-off without being recorded and failed on a
+naming defect of its clock tree, and run top-r8 carries the fixes below and was in detailed routing when these
+notes were written. The README keeps the current list with each figure.
 
 .. list-table::
    :header-rows: 1
@@ -546,19 +547,23 @@ sign-off when these notes were written. The README keeps the current list with e
      - setup -145.0 ps at SS from ``phy_valid[7]`` through the OR of the eight ``phy_valid`` bits, hold -125.8 ps
        at SS from each tile's clock enable register to the scan input of its relay register, and hold -117.6 ps
        at FF on the AXI inputs
-     - all three causes removed. At run top-r7's tree stage the beat registers miss setup by 30.0 ps and hold by
-       52.8 ps, because the 5% derate on the tree's 900 ps insertion takes about 90 ps of their 400 ps window
+     - all three causes removed. Each PHY input gets a delay cell chain sized at SS and FF, and at run top-r8's
+       tree stage every one meets hold at both corners by 10 ps. Setup is -5.7 ps at SS after global route, on
+       the enables of two beat clock gates
    * - clock spread at the port registers
      - up to 86 ps from the mean arrival at SS against 44 ps, and 69.2 ps of slew at the core reset synchroniser
        at TT against 60 ps
-     - the designed tree of run top-r7 gave 25.2 ps at SS, 43.7 ps at FF and 52.6 ps of slew on estimated wires
+     - run top-r8's tree: 35.1 ps at SS, 32.7 ps at FF and 52.7 ps of slew on estimated wires, mean arrival
+       838.6 ps at SS
    * - slew
      - 73 pins over the limit at SS, worst 0.395 ns against 0.32 ns
-     - a routed ECO stage repairs slew on extracted wires
+     - repair at global route aims 30% under the limit, and a routed ECO stage repairs what is left on extracted
+       wires (not yet finished on a top database)
    * - static drop
      - VDD 2.15% and VDD_FEC 2.28% against 2.1% in the top, and 2.44% on VDD_FEC with the tile's share against
        2.4%
-     - the new grid read 1.83% on VDD_FEC and 1.53% on VDD on run top-r5's database
+     - the new grid read 1.83% on VDD_FEC and 1.53% on VDD on run top-r5's database, and passed sign-off DRC,
+       LVS and the grid checks in run top-r7
    * - flat timing
      - setup -180.7 ps at SS on a deinterleave wire from module 7 to tile 0, hold -125.8 ps at SS and -117.6 ps
        at FF
