@@ -156,4 +156,20 @@ found 367 slew misses and put 704 buffers on 364 nets, and setup repair left two
 
     final | ... | WNS -5.692 | ... | 2 | u_beat_in.module_slice[0].group[5].u_clock_gate.u_icg/ENA
 
+Flat timing (``scripts/flat_timing.tcl``) ran on the global-route database with the tile's final database, both
+on placement estimates, every loaded net now with an estimate (the tree's nets no longer clash with their
+buffers' names)::
+
+    mode     corner setup WNS  setup TNS  hold WNS   hold TNS  into setup  into hold   out setup   out hold  no RC
+    func     SS         -36.2     -959.0     -16.0      -35.5       -18.6      128.0       -12.5      111.5      0
+    shift    SS         721.4        0.0     -16.0      -35.5      6425.7      128.0      7121.0      111.5      0
+    func     FF         142.7        0.0     -17.7     -162.9       387.4       36.8       389.6       20.2      0
+    shift    FF         802.4        0.0     -19.6     -187.0      7047.2       36.8      7465.2       20.2      0
+
+Against run top-r7 at the same stage (setup -148.7 ps at SS, of it -68.8 ps into the tiles, and hold -129.8 ps
+at FF), the paths into the tiles lost 50 ps of their miss and hold most of its miss. The worst setup path is
+``phy_valid[0]`` to the enable of a beat clock gate (-36.2 ps, -5.7 ps in the top's own timing on the tile's
+views), and the worst hold path runs along a scan chain between beat registers of modules 1 and 4 (-17.7 ps at
+FF).
+
 Detailed routing started on fifteen threads.
