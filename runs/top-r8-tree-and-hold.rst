@@ -167,7 +167,7 @@ buffers' names)::
     shift    FF         802.4        0.0     -19.6     -187.0      7047.2       36.8      7465.2       20.2      0
 
 Against run top-r7 at the same stage (setup -148.7 ps at SS, of it -68.8 ps into the tiles, and hold -129.8 ps
-at FF), the paths into the tiles lost 50 ps of their miss and hold most of its miss. The worst setup path is
+at FF), the miss into the tiles is 50 ps smaller and the hold miss about 110 ps smaller. The worst setup path is
 ``phy_valid[0]`` to the enable of a beat clock gate (-36.2 ps, -5.7 ps in the top's own timing on the tile's
 views), and the worst hold path runs along a scan chain between beat registers of modules 1 and 4 (-17.7 ps at
 FF).
