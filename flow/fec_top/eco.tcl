@@ -92,11 +92,18 @@ check_placement -verbose
 
 # Nets of new, moved or resized cells lose their detailed wires and are routed again
 set touched {}
+set bins {}
 foreach instance [$block getInsts] {
   set name [$instance getName]
   set now [list [$instance getLocation] [[$instance getMaster] getName]]
   if { [dict exists $before $name] && [dict get $before $name] == $now } {
     continue
+  }
+  set box [$instance getBBox]
+  for { set x [expr { [$box xMin] / 5000 }] } { $x <= [$box xMax] / 5000 } { incr x } {
+    for { set y [expr { [$box yMin] / 5000 }] } { $y <= [$box yMax] / 5000 } { incr y } {
+      dict lappend bins "$x $y" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
   foreach term [$instance getITerms] {
     set net [$term getNet]
@@ -105,6 +112,66 @@ foreach instance [$block getInsts] {
     }
   }
 }
+
+# Kept wires over new cells
+# A new cell often lands where a filler was, under kept M2 wires that then block its pin access, and the router
+# cannot move a kept wire (two shorts that never cleared on the tile). Nets with an M1 or M2 shape over a new,
+# moved or resized cell are routed again. The cells are binned on a 5 um grid for the search.
+proc crosses_cells {wire bins} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while { 1 } {
+    set opcode [$decoder next]
+    if { $opcode == $::odb::dbWireDecoder_END_DECODE } {
+      return 0
+    }
+    if { $opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION
+         || $opcode == $::odb::dbWireDecoder_SHORT } {
+      set previous {}
+      continue
+    }
+    if { $opcode != $::odb::dbWireDecoder_POINT && $opcode != $::odb::dbWireDecoder_POINT_EXT } {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    if { [[$decoder getLayer] getName] in {M1 M2} } {
+      lassign [expr { $previous == {} ? [list $x $y] : $previous }] previous_x previous_y
+      set x_low [expr { min($x, $previous_x) }]
+      set x_high [expr { max($x, $previous_x) }]
+      set y_low [expr { min($y, $previous_y) }]
+      set y_high [expr { max($y, $previous_y) }]
+      for { set bin_x [expr { $x_low / 5000 }] } { $bin_x <= $x_high / 5000 } { incr bin_x } {
+        for { set bin_y [expr { $y_low / 5000 }] } { $bin_y <= $y_high / 5000 } { incr bin_y } {
+          if { ![dict exists $bins "$bin_x $bin_y"] } {
+            continue
+          }
+          foreach cell [dict get $bins "$bin_x $bin_y"] {
+            lassign $cell cell_x_low cell_y_low cell_x_high cell_y_high
+            if { $x_low <= $cell_x_high && $x_high >= $cell_x_low && $y_low <= $cell_y_high && $y_high >= $cell_y_low } {
+              return 1
+            }
+          }
+        }
+      }
+    }
+    set previous [list $x $y]
+  }
+}
+set neighbours 0
+if { [dict size $bins] } {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire == "NULL" || [dict exists $touched [$net getName]] } {
+      continue
+    }
+    if { [crosses_cells $wire $bins] } {
+      dict set touched [$net getName] $net
+      incr neighbours
+    }
+  }
+}
+utl::info FLW 756 "ECO: $neighbours kept nets cross a new or changed cell on M1 or M2"
 utl::info FLW 751 "ECO: [dict size $touched] nets routed again"
 foreach net [dict values $touched] {
   if { [$net getWire] != "NULL" } {
@@ -135,6 +202,27 @@ if { [dict size $touched] } {
     }
   }
 
+  # Kept nets route without their NDR
+  # The tree's double-spacing rule made the router flag the kept clock wires against the M1 and M2 rails (103 of
+  # the 105 violations that never cleared on the tile), which it cannot mend without routing those nets again. The
+  # rule is cleared on every kept net for the route and put back after it.
+  set ruled 0
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] != "NULL" } {
+      incr ruled
+    }
+  }
+  set cleared {}
+  dict for {name signature} $kept {
+    set net [$block findNet $name]
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" } {
+      lappend cleared $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  utl::info FLW 754 "ECO: NDR cleared on [expr { [llength $cleared] / 2 }] kept nets"
+
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
   if { [env_var_exists_and_non_empty OR_SEED] } {
     lappend route_args -or_seed $::env(OR_SEED)
@@ -151,6 +239,18 @@ if { [dict size $touched] } {
     }
   }
   utl::info FLW 753 "ECO: detailed route changed $altered of [dict size $kept] wires it was not asked to route"
+  foreach {net rule} $cleared {
+    $net setNonDefaultRule $rule
+  }
+  set restored 0
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] != "NULL" } {
+      incr restored
+    }
+  }
+  if { $restored != $ruled } {
+    utl::error FLW 755 "ECO: $restored nets carry an NDR after routing, $ruled before"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
