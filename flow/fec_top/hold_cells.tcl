@@ -59,6 +59,11 @@ proc hold_endpoints {margin} {
 
 # update is the command that brings the parasitics up to date after an edit, none on extracted wires
 proc fix_hold_at {label endpoints cells margin {update {estimate_parasitics -placement}}} {
+  # find_timing_paths stops with STA-0511 on an empty -to list
+  if { ![llength $endpoints] } {
+    utl::info FLW 791 "$label hold: 0 endpoints, 0 delay cells"
+    return
+  }
   set block [ord::get_db_block]
   set microns [[ord::get_db_tech] getDbUnitsPerMicron]
   {*}$update
