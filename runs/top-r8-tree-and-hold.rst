@@ -108,6 +108,12 @@ cells are now used only where setup stays positive, and the stock repair is left
 version is what run top-r8 ran. The beat bank's spread of about 70 ps at SS comes from the gates of modules 0
 to 2, whose registers spread 24 to 39 ps under one gate, and from BUFx4 trims of about 30 ps.
 
+A fifth trial (c5) gave the leaf trees a buffer every 40 um of wire. It cut the beat bank's spread at SS from
+70.7 to 49.1 ps but raised it at FF from 53.1 to 62.9 ps, and the beat gates' enables lost 17 ps (-31.5 ps),
+since the path from a gate to its registers grew. It was not adopted. That path is the cause of the enable
+misses: in run top-r8 a gate's clock pin leads its registers by 176 ps at SS, of which the gate takes 38 ps and
+the leaf tree's first buffer drives 49.6 fF of wire to eight leaf buffers, which then see 91 ps of slew.
+
 Tile tree trial
 ===============
 
@@ -127,9 +133,26 @@ The ECO's routing was tried on the tile's routed database with 23 inserted buffe
 had rewritten all 11,320 wires in place (each wire's order flag set, the router's patches dropped), which
 ``drt::check_drc`` showed as 63,822 or more violations before routing started, against 134 on the routed input.
 With the wires copied and put back, and guides kept only on the touched nets, the router read 519 guides in place
-of 95,130 and its passes ended at 185, 107, 105 and 105 violations, with 39 of 11,297 untouched wires changed. The
-105 are M1 and M2 spacing between the supply rails and clock nets routed with the double-spacing rule, and two M2
-shorts between an untouched and a new net. The ECO has therefore not yet reached zero violations anywhere.
+of 95,130 and its passes ended at 185, 107, 105 and 105 violations, with 39 of 11,297 untouched wires changed.
+
+The 105 were M1 and M2 spacing between the supply rails and kept clock nets that carry the tree's double-spacing
+rule (103), and two M2 shorts where kept M2 wires ran over new buffers' pins. The ECO now clears the rule on the
+kept nets for its route and puts it back after, and routes again every kept net whose M1 or M2 wire crosses a new
+or changed cell. The committed script, with the tile's SDC and the same 23 buffers as its only changes, then
+stopped with STA-0511 because the tile had no hold miss and the endpoint list was empty; with a guard for that
+(now in ``hold_cells.tcl``) it ran to the end::
+
+    ECO: 45 kept nets cross a new or changed cell on M1 or M2
+    ECO: 91 nets routed again
+    ECO: NDR cleared on 39 kept nets
+    Number of guides:     1876
+    violations by pass: 451, 7, 1, 0
+    ECO: detailed route changed 40 of 11252 wires it was not asked to route
+    ECO after: 0 slew and 0 capacitance misses, setup WNS 15.4 ps, hold WNS 4.2 ps
+
+The 40 changed wires are the 39 clock nets, whose wire records lost their rule entries (their points and vias are
+the same), and one net with one added patch. The hold cells of the ECO have not yet run on any routed database,
+and sign-off has not read the tile's ECO result.
 
 Run top-r8
 ==========

@@ -45,7 +45,7 @@ fixes, had reached detailed routing when this was written.
 | top clocks (`fec_top:clocks`) | run top-r5: port registers up to 86 ps from the mean (limit 44), clock slew 69.2 ps (limit 60); run top-r7 sign-off: 99.3 ps, counted without the tree's wires | Run top-r8's tree stage: 35.1 ps at SS, 32.7 ps at FF, none over, 52.7 ps of slew, on estimated wires. |
 | clock tree net names | run top-r7 sign-off: 728 nets without parasitics, netlist refused by Yosys | The tree script named each net after its buffer, which SPEF cannot tell apart. Fixed in run top-r8; the fix is seen only once that run is signed off. |
 | top slew (`fec_top:electrical`) | run top-r5: 73 pins over 0.32 ns at SS, worst 0.395 ns; run top-r7 sign-off: 42 pins, worst 0.357 ns | Repair at global route aims 30% under the limit since run top-r8 (367 misses found, 704 buffers). |
-| routed ECO stage (`make top-eco`) | run top-r7: its detailed route reached 2,103,729 violations at 30% of the first pass and was stopped; tile trial: 105 violations left after four passes | Extraction rewrote every wire in place, and every net kept its guides. Both are fixed, and the ECO routes only when a net changed. The 105 spacing violations between rails and double-spaced clock nets on the tile are not explained yet. |
+| routed ECO stage (`make top-eco`) | run top-r7: its detailed route reached 2,103,729 violations at 30% of the first pass and was stopped; tile trial of the present script: 91 nets routed again, 0 violations in four passes | Extraction rewrote every wire in place, every net kept its guides, kept clock wires carried a double-spacing rule that the incremental route flagged against the rails, and kept wires ran over new cells' pins. All four are handled, and the ECO routes only when a net changed. It has not yet run on a top database. |
 | top static drop (`fec_top:ir`) | run top-r5: VDD_FEC 2.28%, VDD 2.15% (limit 2.1%) | The new grid read 1.83% and 1.53% on run top-r5's database. Run top-r7's sign-off passed DRC, LVS and the grid checks on it, but could not compute its drop, since the power check failed on the netlist. |
 | flat timing (`scripts/flat_timing.tcl`) | run top-r5: setup -180.7 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7 at global route (estimates): setup -148.7 ps at SS, hold -129.8 ps at FF; run top-r8 at global route (estimates): setup -36.2 ps at SS, hold -17.7 ps at FF, into the tiles -18.6 ps | Slew limits at the tile pins and no tile hold buffers on the beat inputs since run top-r6; the new tree and the endpoint hold cells since run top-r8. The worst paths are a beat clock gate's enable and a scan path between beat registers. |
 | tile abstract (`make abstract-check`) | run top-r5: views up to 171.5 ps better than flat timing | The views are characterised at realistic edges since run top-r6; not checked since. |
