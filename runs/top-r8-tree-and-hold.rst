@@ -196,3 +196,11 @@ views), and the worst hold path runs along a scan chain between beat registers o
 FF).
 
 Detailed routing started on fifteen threads.
+
+Next
+====
+
+- Run top-r8's routed database stays in its build folder. Its ECO, final and sign-off stages take about two and a
+  half hours, and they show whether the tree's net names, the endpoint cells and the new grid pass sign-off.
+- The beat gates' enables: a faster leaf tree under each gate, since the gate leads its registers by 176 ps.
+- A release run must start at the beginning of a session: it takes about six hours from a clean checkout.
