@@ -2,8 +2,10 @@
 Run top-r8: tree fixes, endpoint hold and ECO
 ==============================================
 
-Run top-r8 took the top from synthesis towards the GDS in a worktree at commit 15055e2's flow scripts, on the tile
-of run top-r6, which had signed off. Before it, four tree-stage trials (c1 to c4 below) ran on run top-r7's
+Run top-r8 took the top from synthesis towards the GDS in a worktree on a branch whose flow files equal those of
+commit 15055e2 up to routing (the two later fixes to ``hold_cells.tcl``, be19113 and 423dd4e, came after its tree
+stage) and of commit 28369cd for the ECO, with a local guard for an empty hold list. It used the tile of run top-r6,
+which had signed off. Before it, four tree-stage trials (c1 to c4 below) ran on run top-r7's
 placement, each with the tree scripts of the step named, so that only the tree and its repair changed between
 them.
 
