@@ -114,7 +114,10 @@ A fifth trial (c5) gave the leaf trees a buffer every 40 um of wire. It cut the 
 70.7 to 49.1 ps but raised it at FF from 53.1 to 62.9 ps, and the beat gates' enables lost 17 ps (-31.5 ps),
 since the path from a gate to its registers grew. It was not adopted. That path is the cause of the enable
 misses: in run top-r8 a gate's clock pin leads its registers by 176 ps at SS, of which the gate takes 38 ps and
-the leaf tree's first buffer drives 49.6 fF of wire to eight leaf buffers, which then see 91 ps of slew.
+the leaf tree's first buffer drives 49.6 fF of wire to eight leaf buffers, which then see 91 ps of slew. A probe on
+run top-r8's tree-stage database (in memory, not saved) took that first buffer out and let an ICGx4 drive the
+eight leaves: the enables got worse (-71.0 ps, 46 of 64 negative against -16.6 ps, 11 of 64), since the larger
+gates load the ``phy_valid`` nets and their own clock nets.
 
 Tile tree trial
 ===============
