@@ -151,12 +151,12 @@ file.
      - top-r7-designed-tree.rst
    * - top-r8
      - fec_top
-     - tree trials c1 to c4 on run top-r7's placement, then placement, tree and global route; detailed route
-       running when recorded
+     - tree trials c1 to c5 on run top-r7's placement, then placement, tree and global route; detailed route
+       at 77 violations after its seventh pass when recorded
      - -32.2 (tree), -5.7 (global route)
      - -151 (tree)
      - -3.2 (tree)
      - 0
-     - not reached
+     - 77 (router, seventh pass)
      - not recorded
      - top-r8-tree-and-hold.rst

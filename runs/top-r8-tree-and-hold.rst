@@ -200,7 +200,18 @@ at FF), the miss into the tiles is 50 ps smaller and the hold miss about 110 ps 
 views), and the worst hold path runs along a scan chain between beat registers of modules 1 and 4 (-17.7 ps at
 FF).
 
-Detailed routing started on fifteen threads.
+Detailed routing started on fifteen threads at 15:43 and was still running when this record was written
+(18:17), two passes longer than run top-r7's took to converge::
+
+    pass      0       1      2     3     4     5     6     7
+    top-r8  28504   9726   8848   983   288   155   143    77
+    top-r7  28131   9068   7826   458   ...                 0 (in the eighth)
+
+    Total wire length = 1341211 um (after pass 6; run top-r7 ended at 1,335,019 um)
+    Total number of vias = 974431
+
+A script left in the run's folder starts the ECO and final stages when routing ends. No ECO, GDS, routed timing or
+sign-off of run top-r8 had been read at this point.
 
 Next
 ====

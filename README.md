@@ -14,7 +14,7 @@ over AXI4-Lite.
 holds); `fec_top` does not. The open items are listed below and in `signoff/pending`, each with its figure, and the
 runs are recorded in `runs/`. The top's recorded sign-off figures in the table are still those of run top-r5. Run
 top-r7's sign-off (not recorded) failed on a naming defect of its clock tree, and run top-r8, which carries the
-fixes, had reached detailed routing when this was written.
+fixes, was in its eighth detailed-route pass (77 violations after the seventh) when this was written.
 
 ## Targets and results
 
