@@ -48,10 +48,12 @@ step tile-layout make --no-print-directory tile-final
 step tile-views make --no-print-directory tile-abstract TILE_ABSTRACT_FROM=final
 
 # The tile's sign-off runs beside the top's layout, on CPUs 1 to 7, which the top's flow leaves free
-# (it routes on 0 and 8 to 14). The top's sign-off reads the tile's verdict, so it comes after both.
+# up to global route (it places on 0 and 12 to 14). The tile's sign-off has ended long before the top
+# reaches detailed routing, which then takes all 15 threads. The top's sign-off reads the tile's
+# verdict, so it comes after both.
 step signoff-tile taskset -c 1-7 bash -c "$(declare -f signoff_pass); signoff_pass signoff/fec_tile.toml -j 6" &
 tile_signoff=$!
-step top-layout make --no-print-directory top-final
+step top-layout make --no-print-directory top-final TOP_ROUTE_CPUS=0-14 TOP_ROUTE_THREADS=15
 wait "$tile_signoff"
 step signoff-top signoff_pass signoff/fec_top.toml -j 12
 
