@@ -24,7 +24,8 @@ step() {
 }
 
 # Only SIGNOFF PASS counts. OPEN, with every miss on the pending list, still fails the step.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run. SIGNOFF_ARGS=--release judges the release bars against
+# the committed record; signoff refuses the two together, so a release first records, then commits, then releases.
 signoff_pass() {
     local output
     output=$(signoff run "$@" ${SIGNOFF_ARGS:-} 2>&1)

@@ -108,13 +108,19 @@ The flow, stage by stage (each stage saves its database and runs again only when
 
 The tile abstract comes from the placed tile unless `TILE_ABSTRACT_FROM=final` is given, so that CI can place the top
 without routing the tile. Both levels from a clean checkout to GDS, sign-off at both levels and the project's own
-checks on the final netlists (`scripts/signoff.sh`, about five hours on this machine's 15 cores):
+checks on the final netlists (`scripts/signoff.sh`, about six hours on this machine's 15 cores, of them about
+two and a half in the top's detailed routing):
 
     make signoff
 
 The tile's sign-off runs beside the top's layout, and the project's own checks run side by side once the top's
 sign-off is done. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` from the run, and
 `bash scripts/signoff.sh --own-checks` runs only the project's checks on the sign-off results already in `build/`.
+
+A release takes two sign-off runs, since a release compares its figures with the committed record and `signoff`
+refuses `--release` together with `--record` (seen in run top-r9): `make signoff SIGNOFF_ARGS=--record`, then
+commit `runs/signoff.csv`, then `make signoff SIGNOFF_ARGS=--release` at that commit. The second finds every
+layout stage up to date, since only the record changed, and runs the sign-offs and the own checks again.
 
 `top-eco` repairs slew on the extracted wires of the routed top and routes the changed nets again. The hand-off
 views of both levels, with their manifest, and the check of the tile abstract against flat timing:
