@@ -160,3 +160,14 @@ file.
      - 77 (router, seventh pass)
      - not recorded
      - top-r8-tree-and-hold.rst
+   * - top-r9
+     - both
+     - ``make signoff`` from a clean checkout of f6025be; tile SIGNOFF PASS with ``--release``; top through
+       global route, then detailed routing
+     - -36.1 (tree), +0.8 (global route), -29.6 (flat timing at global route, placement estimates)
+     - -346 (tree)
+     - +0.8 (tree), -14.3 (flat timing at FF)
+     - 0
+     - see record
+     - not recorded
+     - top-r9-clean-checkout.rst

@@ -1,0 +1,191 @@
+=====================================================
+Run top-r9: both levels from a clean checkout
+=====================================================
+
+Run top-r9 is ``make signoff`` on a fresh clone of commit f6025be, with an empty build folder. The build folders
+of the earlier runs were gone when it started, run top-r8's routed database with them, so run top-r8 never
+reached its ECO and the top's present flow is first seen whole here. The run was started as a release candidate
+with ``SIGNOFF_ARGS="--release --record"``, so that one run would give the release verdict and renew
+``runs/signoff.csv``. signoff refuses that pair:
+
+.. code-block:: text
+
+    FAIL signoff-tile (1 s), last lines of build/release/signoff-tile.log:
+        SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A release run compares its figures with the committed record, so the record has to be renewed by an earlier run
+of its own and committed first. ``scripts/signoff.sh`` went on with the top's layout, and its step
+``signoff-top`` meets the same refusal. The tile's sign-off was then run by hand on the same build folder, and the
+top's as described below.
+
+Stage times on this machine (15 cores; the tile on six threads on CPUs 6 to 11, the top on four threads on CPUs
+0 and 12 to 14 up to global route and on fifteen threads from detailed routing on)::
+
+    tile to GDS                      1,809 s
+    tile views (abstract)               61 s
+    top synthesis                       97 s
+    top floorplan                       96 s
+    top placement                    1,398 s
+    top tree                         1,350 s
+    top global route and repair      about 1,560 s
+
+fec_tile
+========
+
+``signoff run signoff/fec_tile.toml --release -j 6`` on CPUs 1 to 7, on this run's tile, at 19:38 UTC::
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_stream_gbps=3712 bench_latency_cycles=6 synth_cells=9237 die_area_um2=3202.2
+      core_area_um2=2943.5 cell_area_um2=1798.2 wire_length_um=73317 power_mw=8.3892 period_ns=0.88889
+      setup_slack_ns=0.010652 hold_slack_ns=0.010954 timed_endpoints=11280 exceptions=1 excepted_endpoints=0
+    SIGNOFF PASS fec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The tile passes the release bars at commit f6025be, and its figures lie within 2% of the record of run top-r6
+(setup +10.7 ps against +13.1 ps there, hold +11.0 ps against +8.7 ps, static drop 0.185% against 0.178%). The
+tile was built on the same CPUs and thread count as in run top-r6, and the small differences have not been traced.
+
+fec_top
+=======
+
+Placement
+---------
+
+Synthesis gave 42,123 own cells (5,900.8 um2), as in run top-r7. The placed timing (``place_timing.txt``, SS, func
+mode, placement estimates)::
+
+    setup WNS 0.8 ps, TNS 0.0 ps
+    top own, ports to registers: 126.1 ps     registers to ports: 90.5 ps
+    top to tile inputs: 46.7 ps               tile outputs to top: 51.4 ps
+    hold WNS at fast: -101.6 ps
+    own cells 54612, SLVT 115 (0.21%)
+
+Tree
+----
+
+The designed tree of ``clock_tree.tcl`` with the endpoint hold cells of ``hold_cells.tcl`` as main has them (both
+later fixes in). From ``cts_report.txt``::
+
+    group                            pins      min     mean      max   spread
+    slow core_clk beat               4182    781.0    803.9    845.4     64.4
+    slow core_clk lane               2385    801.1    809.5    822.4     21.3
+    slow core_clk stream             3729    786.2    805.2    815.9     29.7
+    slow core_clk tile_clk_pins         8    538.5    545.6    552.9     14.4
+    fast core_clk beat               4182    448.3    480.3    508.7     60.4
+    fast core_clk tile_clk_pins         8    335.1    341.4    348.0     12.9
+
+    slow core_clk: port registers up to 39.8 ps from the mean, 0 over 44.4 ps
+    fast core_clk: port registers up to 36.2 ps from the mean, 0 over 44.4 ps
+    slow axi_clk: port registers up to 17.0 ps from the mean, 0 over 44.4 ps
+    worst clock pin slew 78.7 ps at u_seq.clock_enable_copy[0].held$_SDFF_PN0_/CLK
+    slow max: worst slack -36.1 ps        setup TNS -346.1 ps
+    fast min: worst slack +0.8 ps         slow min: worst slack +11.5 ps
+
+The latest registers sit at 826.4 ps at SS below the lane counters' tap (run top-r8: 838.6 ps). The worst clock
+pin slew is at a tile gate's enable register, which ``post_cts.tcl`` moves onto its gate's own clock net (here
+the west tile branch, one BUFx24 over the four west gates), so that it launches the enable on the gate's edge. It
+was 52.7 ps in run top-r8's tree stage. Sign-off limits clock slew
+at TT, where this pin has not yet been read.
+
+Global route
+------------
+
+No overflow (1,495,772 um). Repair at a 30% slew margin found 313 misses and put 579 buffers on 308 nets. Setup
+repair took 69 endpoints to a WNS of +0.8 ps on the estimated wires, with no endpoint left below zero::
+
+    final |  0 | 62 | 2 | 0 | 0 | +0.0% | 0.764 | -69143.3 | 0.0 | 0 | u_beat_in.module_slice\[1\].slice_data\[275\]$_DFF_P_/D
+
+Beat clock gate trials
+======================
+
+Run top-r8 left the enables of the beat clock gates as the worst setup paths (-5.7 ps after global route, -36.2 ps
+in flat timing), since a gate's clock pin leads its registers. On this run's tree-stage database the lead
+averages 131.9 ps at SS over the 64 gates (164.0 ps at most), and the enables miss by up to -36.1 ps (21 of 64
+below zero), read by a probe script that is not committed.
+
+Three trials on this run's placement (CPUs 1 to 6, two threads each) took the beat gates' nets away from the tree
+builder and let each gate drive buffers of its own, one per part of its registers, split in halves along their
+longer extent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - buffers per gate
+     - setup WNS at SS
+     - setup TNS
+     - worst clock pin slew
+     - port registers from the mean (SS / FF)
+   * - run top-r9 (tree builder)
+     - one buffer, eight leaves
+     - -36.1 ps
+     - -346.1 ps
+     - 78.7 ps
+     - 39.8 / 36.2 ps
+   * - A
+     - 2 BUFx12f
+     - -82.2 ps
+     - -853.5 ps
+     - 145.9 ps
+     - 32.5 / 44.0 ps
+   * - B
+     - 4 BUFx6f
+     - -98.7 ps
+     - -1,202.6 ps
+     - 95.5 ps
+     - 34.5 / 40.9 ps
+   * - C
+     - 2 BUFx8
+     - -101.7 ps
+     - -1,213.9 ps
+     - 172.5 ps
+     - 35.2 / 45.8 ps (4 over)
+
+Each was worse, and the lead in trial A rose to 143.8 ps on average (234.5 ps at most). The cause is the spread
+of a gate's registers: the 64 registers of one gate lie over 150 to 220 um in x (module 0's gates: x from 153 to
+415 um, y from 14 to 46 um), because the placer puts each beat register near the tile that reads it. A tree over
+200 um takes about as long whatever drives it, so the lead is set by the grouping of registers under a gate, not
+by the leaf tree's cells. None of the trials was adopted.
+
+Flat timing at global route
+===========================
+
+``scripts/flat_timing.tcl`` on a copy of the global-route database (named ``5_grt.odb`` so that the script takes
+its clocks as propagated) with the tile's final database, both on placement estimates::
+
+    mode     corner setup WNS  setup TNS  hold WNS   hold TNS  into setup  into hold   out setup   out hold  no RC
+    func     SS         -29.6     -410.3     -11.4      -19.7       -19.5      155.3       -16.8       91.6      0
+    fec_off  SS         -29.6     -373.8     -11.4      -19.7       -19.5      155.3           -          -      0
+    shift    SS         730.9        0.0     -18.3      -44.8      6515.0      148.3      7108.9       91.6      0
+    func     FF         139.3        0.0     -14.3      -69.4       379.5       41.3       408.4       16.9      0
+    fec_off  FF         139.3        0.0     -14.3      -69.4       379.5       41.3           -          -      0
+    shift    FF         808.8        0.0     -18.5     -117.7      7084.2       41.3      7460.8       16.9      0
+
+Against run top-r8 at the same stage (setup -36.2 ps, TNS -959.0 ps, hold -17.7 ps at FF) each figure is smaller,
+and every worst path starts or ends at a port:
+
+- setup at SS: ``phy_valid[0]`` to the enable of a beat clock gate (-29.6 ps). The gate's clock pin is reached at
+  603.3 ps and the reference register at 864.9 ps.
+- hold at FF: ``phy_data[996]`` to its beat register (-14.3 ps), and at SS the same path (-11.4 ps).
+- hold in shift at FF: the register behind ``axi_arready`` to its port, timed against ``scan_clk`` (-18.5 ps).
+
+Each of these paths lies in the top alone, and the global-route repair met every path at SS on its own wire
+estimates. Flat timing estimates the top's wires from placement (``estimate_parasitics -placement`` on the
+database), not from its global routes, so its figures at this stage are a placement-estimate view of the routed
+top. The routed figures come from sign-off's extraction.
+
+Run top-r8's record listed a weakness of the script: its port budgets count from a mean arrival that includes the
+tiles' registers, since the tiles are flat there. A probe version of the script (not committed) computed the mean
+over the top's own registers beside the mean over all, in each mode and corner on this database::
+
+    core_clk at SS   own 10,477 registers 805.5 ps   all 26,909 registers 805.5 ps
+    core_clk at FF   own 488.1 ps                    all 485.4 ps
+    axi_clk  at SS   own 772.5 ps (45 registers, the tiles have none)
+    scan_clk at SS   own 865.8 ps                    all 866.1 ps
+
+The tree balances the tiles' registers to the top's, so the two means differ by 2.7 ps at most, and the weakness
+does not account for the misses above. The probe's change to the script was not kept.
+
+Detailed route
+==============
+
+Detailed routing started on fifteen threads at 20:25 UTC.
