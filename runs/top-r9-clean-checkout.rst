@@ -140,11 +140,29 @@ longer extent:
      - 172.5 ps
      - 35.2 / 45.8 ps (4 over)
 
+A fourth trial (D) kept the tree builder's leaves but gave each gate three copies, one for each quarter of its
+registers (split in halves along their longer extent twice), each at its quarter's centre and sharing the gate's
+clock, enable and test enable:
+
+.. code-block:: text
+
+    D: 256 gates   setup WNS -59.3 ps (29 of 256 enables below zero), TNS -1,146.7 ps
+                   hold WNS -19.4 ps at FF and -26.5 ps at SS (none before)
+                   lead 106.6 ps on average (125.4 ps at most), against 131.9 (164.0) in run top-r9
+
+The copies cut the lead by about 25 ps, but each enable now runs to four places along the band, and the longer
+enable wires cost more than the lead gave back.
+
 Each was worse, and the lead in trial A rose to 143.8 ps on average (234.5 ps at most). The cause is the spread
 of a gate's registers: the 64 registers of one gate lie over 150 to 220 um in x (module 0's gates: x from 153 to
 415 um, y from 14 to 46 um), because the placer puts each beat register near the tile that reads it. A tree over
 200 um takes about as long whatever drives it, so the lead is set by the grouping of registers under a gate, not
 by the leaf tree's cells. None of the trials was adopted.
+
+The plan draws the input registers at the south edge, each module's under its own pins (each module takes one
+eighth of the tile row, 48.75 um). A gate's 64 registers would then lie within a few um of each other and of
+their ``phy_valid`` pin, and the deinterleave wires to the tiles would carry the distance instead, within the
+tile's 550 ps input budget. That placement is the next trial.
 
 Flat timing at global route
 ===========================

@@ -10,17 +10,18 @@ over AXI4-Lite.
 
 ![fec_tile after routing](runs/img/fec_tile_final.png)
 
-**The design is not signed off.** `fec_tile` has a SIGNOFF PASS (run top-r6, whose figures `runs/signoff.csv`
-holds); `fec_top` does not. The open items are listed below and in `signoff/pending`, each with its figure, and the
-runs are recorded in `runs/`. The top's recorded sign-off figures in the table are still those of run top-r5. Run
-top-r7's sign-off (not recorded) failed on a naming defect of its clock tree, and run top-r8, which carries the
-fixes, was in its eighth detailed-route pass (77 violations after the seventh) when this was written.
+**The design is not signed off.** `fec_tile` passes sign-off with the release bars (`signoff run --release`, run
+top-r9, from a clean checkout of commit f6025be); `fec_top` does not yet. The open items are listed below and in
+`signoff/pending`, each with its figure, and the runs are recorded in `runs/`. The top's recorded sign-off figures
+in the table are still those of run top-r5. Run top-r9 built both levels from a clean checkout with the present
+flow; its top passed global route with no overflow and +0.8 ps of setup on estimated wires, and was in detailed
+routing when this was written.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.889 ps) | tile: setup +13.1 ps at SS, hold +8.7 ps at FF, extracted; top: setup -145.0 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF, extracted (open) | top-r6 (tile), top-r5 (top) |
+| core clock | 1.125 GHz (888.889 ps) | tile: setup +10.7 ps at SS, hold +11.0 ps at FF, extracted; top: setup -145.0 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF, extracted (open) | top-r9 (tile), top-r5 (top) |
 | latency, module beat to stream | at most 8 cycles, fixed | 6 (`FIGURE latency_cycles`) | bench `+test=sustained` |
 | stream payload rate, beats on 8 of 9 cycles | at least 3,711 Gb/s | 3,711.9995 Gb/s (3712 as sign-off rounds it) | bench `+test=sustained` |
 | tile size | 18,500 cells at most (about twice the synthesis count) | 9,237 cells at synthesis, 10,915 placed and routed (`LANES` = 2) | top-r6 |
@@ -28,9 +29,9 @@ fixes, was in its eighth detailed-route pass (77 violations after the seventh) w
 | tile outline and starting utilization | 1:2, 54% | 40.014 x 80.028 um, 53.6% | tile-r1 |
 | channels between tiles | at most 10 um | 9.954 um | top-r1 |
 | SLVT share | at most 25% per level | tile 0% of 10,864 routed instances (run tile-r4); top 3.98% of 65,424 routed | tile-r4, top-r5 |
-| static IR drop, tile share | 0.3% | 0.178% (1.25 mV, VDD) | top-r6 |
+| static IR drop, tile share | 0.3% | 0.185% (1.29 mV, VDD) | top-r9 |
 | static IR drop, top share | 2.1% on VDD and VDD_FEC | 2.15% on VDD and 2.28% on VDD_FEC (both open), 1.98% on VSS | top-r5 |
-| tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | top-r6 |
+| tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | top-r9 |
 | top routing and GDS | routed in all three modes | run top-r5: routed with no detailed-route violation (1,247,468 um) and a GDS, sign-off routing, DRC and traced LVS pass; run top-r7: routed with no detailed-route violation (1,335,019 um), GDS, and sign-off DRC, traced LVS, routing and grid checks pass on the new grid | top-r5, top-r7 |
 | clamps on every tile output | exit criterion 2 | every tile output clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r5, CI step `clamps` |
 | power cycle with tile outputs unknown | exit criterion 3 | passes on the routed top's netlists of runs top-r4 and top-r5 once the bench no longer uses Icarus's `$isunknown` on concatenations (see the records); `tests/reset_x` passes | top-r4, top-r5 |
@@ -41,15 +42,16 @@ fixes, was in its eighth detailed-route pass (77 violations after the seventh) w
 
 | item | figure | cause and state |
 |---|---|---|
-| top setup and hold (`fec_top:slack`) | run top-r5 sign-off: setup -145.0 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7 sign-off (728 clock nets without parasitics): setup -97.3 ps, hold -191.2 ps; run top-r8 tree stage: setup -32.2 ps at SS (TNS -151 ps), hold -3.2 ps at FF, and -5.7 ps of setup after global route | The PHY window is met at the tree stage by endpoint delay cells sized at SS and FF, which replaced the stock hold repair there (it counted its buffers' setup cost at FF and left two HB4 where one was needed). What is left are AXI crossings and the enables of two beat clock gates. Not yet signed off. |
-| top clocks (`fec_top:clocks`) | run top-r5: port registers up to 86 ps from the mean (limit 44), clock slew 69.2 ps (limit 60); run top-r7 sign-off: 99.3 ps, counted without the tree's wires | Run top-r8's tree stage: 35.1 ps at SS, 32.7 ps at FF, none over, 52.7 ps of slew, on estimated wires. |
-| clock tree net names | run top-r7 sign-off: 728 nets without parasitics, netlist refused by Yosys | The tree script named each net after its buffer, which SPEF cannot tell apart. Fixed in run top-r8; the fix is seen only once that run is signed off. |
+| top setup and hold (`fec_top:slack`) | run top-r5 sign-off: setup -145.0 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7 sign-off (728 clock nets without parasitics): setup -97.3 ps, hold -191.2 ps; run top-r8 tree stage: setup -32.2 ps at SS (TNS -151 ps), hold -3.2 ps at FF, and -5.7 ps of setup after global route; run top-r9 (clean checkout) tree stage: setup -36.1 ps at SS, hold +0.8 ps at FF, and +0.8 ps of setup after global route | The PHY window is met at the tree stage by endpoint delay cells sized at SS and FF, which replaced the stock hold repair there (it counted its buffers' setup cost at FF and left two HB4 where one was needed). What is left at the tree stage are the beat clock gates' enables (see below). Not yet signed off. |
+| top clocks (`fec_top:clocks`) | run top-r5: port registers up to 86 ps from the mean (limit 44), clock slew 69.2 ps (limit 60); run top-r7 sign-off: 99.3 ps, counted without the tree's wires | Run top-r8's tree stage: 35.1 ps at SS, 32.7 ps at FF, none over, 52.7 ps of slew, on estimated wires. Run top-r9's: 39.8 and 36.2 ps, none over, 78.7 ps of slew at SS at a tile gate's enable register, which hangs on the west tile branch. |
+| clock tree net names | run top-r7 sign-off: 728 nets without parasitics, netlist refused by Yosys | The tree script named each net after its buffer, which SPEF cannot tell apart. Fixed since run top-r8; the fix is seen only once a run with it is signed off (run top-r8's build folder was lost before its sign-off, run top-r9 carries the fix). |
 | top slew (`fec_top:electrical`) | run top-r5: 73 pins over 0.32 ns at SS, worst 0.395 ns; run top-r7 sign-off: 42 pins, worst 0.357 ns | Repair at global route aims 30% under the limit since run top-r8 (367 misses found, 704 buffers). |
-| routed ECO stage (`make top-eco`) | run top-r7: its detailed route reached 2,103,729 violations at 30% of the first pass and was stopped; tile trial of the present script: 91 nets routed again, 0 violations in four passes | Extraction rewrote every wire in place, every net kept its guides, kept clock wires carried a double-spacing rule that the incremental route flagged against the rails, and kept wires ran over new cells' pins. All four are handled, and the ECO routes only when a net changed. It has not yet run on a top database. |
+| routed ECO stage (`make top-eco`) | run top-r7: its detailed route reached 2,103,729 violations at 30% of the first pass and was stopped; tile trial of the present script: 91 nets routed again, 0 violations in four passes | Extraction rewrote every wire in place, every net kept its guides, kept clock wires carried a double-spacing rule that the incremental route flagged against the rails, and kept wires ran over new cells' pins. All four are handled, and the ECO routes only when a net changed. It has not yet finished on a top database (run top-r9 reaches it after its detailed routing). |
 | top static drop (`fec_top:ir`) | run top-r5: VDD_FEC 2.28%, VDD 2.15% (limit 2.1%) | The new grid read 1.83% and 1.53% on run top-r5's database. Run top-r7's sign-off passed DRC, LVS and the grid checks on it, but could not compute its drop, since the power check failed on the netlist. |
-| flat timing (`scripts/flat_timing.tcl`) | run top-r5: setup -180.7 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7 at global route (estimates): setup -148.7 ps at SS, hold -129.8 ps at FF; run top-r8 at global route (estimates): setup -36.2 ps at SS, hold -17.7 ps at FF, into the tiles -18.6 ps | Slew limits at the tile pins and no tile hold buffers on the beat inputs since run top-r6; the new tree and the endpoint hold cells since run top-r8. The worst paths are a beat clock gate's enable and a scan path between beat registers. |
+| flat timing (`scripts/flat_timing.tcl`) | run top-r5: setup -180.7 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7 at global route (estimates): setup -148.7 ps at SS, hold -129.8 ps at FF; run top-r8 at global route (estimates): setup -36.2 ps at SS, hold -17.7 ps at FF, into the tiles -18.6 ps | Slew limits at the tile pins and no tile hold buffers on the beat inputs since run top-r6; the new tree and the endpoint hold cells since run top-r8. Run top-r9 at global route (placement estimates): setup -29.6 ps at SS (a beat gate's enable), hold -14.3 ps at FF (a PHY input) and -18.5 ps in shift (`axi_arready`). The mean that its port budgets count from includes the tiles' registers, but lies within 2.7 ps of the top's own mean (probe in run top-r9), so that is not the cause. |
+| beat clock gate enables (part of `fec_top:slack`) | run top-r9 tree stage: -36.1 ps at SS, 21 of 64 gates below zero; a gate's clock pin leads its registers by 131.9 ps on average | Each gate's 64 registers lie over 150 to 220 um of the south band, near the tiles that read them. Four tree trials were worse: gates driving their own leaf buffers (three sizes, -82.2 to -101.7 ps) and four copies of each gate (-59.3 ps, with new hold misses). Placing each module's registers under its own pins, as the plan draws them, is the next trial (run top-r9's record). |
 | tile abstract (`make abstract-check`) | run top-r5: views up to 171.5 ps better than flat timing | The views are characterised at realistic edges since run top-r6; not checked since. |
-| release 1.0 (`signoff run --release`, `make handoff`) | not run | A release needs `make signoff` from a clean checkout at the release commit, about six hours on this machine, and the top has not passed sign-off on the present flow. `make handoff` has not yet built its views from a run on the present constraints. |
+| release 1.0 (`signoff run --release`, `make handoff`) | tile: SIGNOFF PASS with `--release` (run top-r9, commit f6025be); top: not run | Run top-r9 was started as a release candidate, but `signoff` refuses `--release` together with `--record`, so a release takes a recording run and then a release run (see Commands). The top has not passed sign-off on the present flow, and `make handoff` has not yet built its views from a run on the present constraints. |
 | insertion delay (plan, not a sign-off check) | 838.6 ps at SS in run top-r8 (919.9 in run top-r7) against about 450 | The trunk reaches the root at about 375 ps, and the lane counters, the stream banks and the tiles (through their own 249 ps) all come in near 830 ps. A shallower tile tree (143 ps) was tried and not adopted: it failed shift-mode hold at the tile's beat inputs, and the tiles no longer set the latest arrival. |
 
 ## Outlines and RTL freeze
