@@ -531,10 +531,12 @@ one that sign-off read.
 Open items
 ==========
 
-The block is not signed off. ``fec_tile`` has a SIGNOFF PASS in run top-r6, and ``fec_top`` does not. The top's
-last recorded sign-off is that of run top-r5. Run top-r7 reached sign-off without being recorded and failed on a
-naming defect of its clock tree, and run top-r8 carries the fixes below and was in detailed routing when these
-notes were written. The README keeps the current list with each figure.
+The block is not signed off. ``fec_tile`` passes sign-off with the release bars in run top-r9 (a clean checkout
+of commit f6025be), and ``fec_top`` has not passed. The top's last recorded sign-off is that of run top-r5. Run
+top-r7 reached sign-off without being recorded and failed on a naming defect of its clock tree. Run top-r8 carried
+the fixes below but lost its build folder before its ECO, and run top-r9 rebuilt both levels from a clean checkout
+and was in the top's detailed routing when these notes were written. The README keeps the current list with each
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -549,12 +551,14 @@ notes were written. The README keeps the current list with each figure.
        at FF on the AXI inputs
      - all three causes removed. Each PHY input gets a delay cell chain sized at SS and FF, and at run top-r8's
        tree stage every one meets hold at both corners by 10 ps. Setup is -5.7 ps at SS after global route, on
-       the enables of two beat clock gates
+       the enables of two beat clock gates. Run top-r9: -36.1 ps at the tree stage on the beat gates' enables,
+       +0.8 ps after global route, both on estimated wires
    * - clock spread at the port registers
      - up to 86 ps from the mean arrival at SS against 44 ps, and 69.2 ps of slew at the core reset synchroniser
        at TT against 60 ps
      - run top-r8's tree: 35.1 ps at SS, 32.7 ps at FF and 52.7 ps of slew on estimated wires, mean arrival
-       838.6 ps at SS
+       838.6 ps at SS. Run top-r9's tree: 39.8 ps at SS, 36.2 ps at FF, 78.7 ps of slew at SS at a tile gate's
+       enable register, latest registers at 826.4 ps at SS
    * - slew
      - 73 pins over the limit at SS, worst 0.395 ns against 0.32 ns
      - repair at global route aims 30% under the limit, and a routed ECO stage repairs what is left on extracted
@@ -567,7 +571,8 @@ notes were written. The README keeps the current list with each figure.
    * - flat timing
      - setup -180.7 ps at SS on a deinterleave wire from module 7 to tile 0, hold -125.8 ps at SS and -117.6 ps
        at FF
-     - slew limits at the tile pins, no tile hold buffers on the beat inputs
+     - slew limits at the tile pins, no tile hold buffers on the beat inputs. Run top-r9 at global route
+       (placement estimates): setup -29.6 ps at SS on a beat gate's enable, hold -14.3 ps at FF on a PHY input
    * - tile abstract
      - optimistic by up to 171.5 ps at SS against flat timing (see Tile abstract)
      - views characterised at 100 ps edges and 60 ps at ``clk``

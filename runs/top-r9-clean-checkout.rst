@@ -162,7 +162,30 @@ by the leaf tree's cells. None of the trials was adopted.
 The plan draws the input registers at the south edge, each module's under its own pins (each module takes one
 eighth of the tile row, 48.75 um). A gate's 64 registers would then lie within a few um of each other and of
 their ``phy_valid`` pin, and the deinterleave wires to the tiles would carry the distance instead, within the
-tile's 550 ps input budget. That placement is the next trial.
+tile's 550 ps input budget.
+
+Trial E placed the top again from this run's floorplan with that placement: after global placement,
+``post_global_place.tcl`` (trial version, not committed) put each module's 512 registers in a block under its own
+pins (24 columns of 22 registers, column by column in bit order, on every other row) and each gate at the centre of
+its 64, before the scan chains were stitched. The placed timing met, and the tree balanced far better, but the
+enables got worse:
+
+.. code-block:: text
+
+                                   run top-r9     trial E
+    placed setup WNS (SS)          +0.8 ps        0.0 ps
+    own cells after placement      54,612         60,877 (repeaters on the deinterleave wires)
+    SLVT after placement           0.21%          2.03%
+    port registers from the mean   39.8 / 36.2    15.0 / 31.5 ps (SS / FF)
+    beat bank spread at SS         64.4 ps        27.8 ps
+    tree setup WNS / TNS (SS)      -36.1 / -346   -83.1 / -1,658 ps
+    enables below zero             21 of 64       44 of 64
+    gate lead at SS (mean)         131.9 ps       111.8 ps
+
+Two causes show on the worst enable (module 0, group 0): the tree builder still puts two buffer levels below a gate
+whose 64 registers lie within a few um, so the lead fell only to 112 ps; and ``phy_valid[0]`` reaches its gates at
+the far end of a chain of five buffers that also carries the net on to the eight flag registers near the tiles,
+243 ps from the port, where the gates sit beside the pin.
 
 Flat timing at global route
 ===========================
@@ -206,4 +229,14 @@ does not account for the misses above. The probe's change to the script was not 
 Detailed route
 ==============
 
-Detailed routing started on fifteen threads at 20:25 UTC.
+Detailed routing started on fifteen threads at 20:25 UTC, beside the trials above (on up to six of the same
+CPUs). Violations after each pass, against runs top-r8 and top-r7::
+
+    pass      0       1      2      3     4     5     6     7
+    top-r9  36408   12032  11323  1610   688   424   281   211
+    top-r8  28504    9726   8848   983   288   155   143    77
+    top-r7  28131    9068   7826   458   ...                     0 (in the eighth)
+
+    Total wire length = 1360977 um, vias 988245 (after pass 7)
+
+The first two passes took 31 and about 40 minutes, the later ones 5 to 10.
