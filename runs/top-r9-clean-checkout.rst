@@ -187,6 +187,23 @@ whose 64 registers lie within a few um, so the lead fell only to 112 ps; and ``p
 the far end of a chain of five buffers that also carries the net on to the eight flag registers near the tiles,
 243 ps from the port, where the gates sit beside the pin.
 
+Trial F kept trial E's placement and let each gate drive two BUFx12f of its own, one per half of its registers,
+instead of the tree builder's leaves::
+
+    port registers from the mean   14.2 / 31.2 ps (SS / FF)
+    beat bank spread at SS         21.9 ps
+    tree setup WNS / TNS (SS)      -52.5 / -993.2 ps
+    hold WNS                       +0.7 ps at FF
+
+That recovered 30 ps of trial E's loss, but not the ``phy_valid`` chain. The plan also registers each module's
+``phy_valid`` flags at its pins, so trial G (running when this was written) adds the eight flag registers of each
+module beside its ``phy_valid`` pin, which leaves the port's net local to the pin, the gates and the flags.
+
+The trial versions of ``post_global_place.tcl`` (trial G's; trial E ran it without the flag registers) and ``clock_tree.tcl`` (trials A to C and F,
+sized by the variables ``BEAT_LEAVES`` and ``BEAT_LEAF_CELL``) are kept as patches against the flow files of commit
+f6025be, written by ``git diff``: ``runs/patches/top-r9-trial-e-beat-placement.patch`` and
+``runs/patches/top-r9-trial-f-beat-leaves.patch``. Neither is part of the flow.
+
 Flat timing at global route
 ===========================
 
