@@ -28,6 +28,7 @@ Stage times on this machine (15 cores; the tile on six threads on CPUs 6 to 11, 
     top placement                    1,398 s
     top tree                         1,350 s
     top global route and repair      about 1,560 s
+    top detailed route               over 3.5 hours, not finished (from 20:25 UTC)
 
 fec_tile
 ========
@@ -249,11 +250,38 @@ Detailed route
 Detailed routing started on fifteen threads at 20:25 UTC, beside the trials above (on up to six of the same
 CPUs). Violations after each pass, against runs top-r8 and top-r7::
 
-    pass      0       1      2      3     4     5     6     7
-    top-r9  36408   12032  11323  1610   688   424   281   211
-    top-r8  28504    9726   8848   983   288   155   143    77
-    top-r7  28131    9068   7826   458   ...                     0 (in the eighth)
+    pass      0       1      2      3     4     5     6     7    8    9   10   11   12
+    top-r9  36408   12032  11323  1610   688   424   281   211  186  139   54   26   21
+    top-r8  28504    9726   8848   983   288   155   143    77   (lost with its build folder)
+    top-r7  28131    9068   7826   458   ...                      0 (in the eighth)
 
     Total wire length = 1360977 um, vias 988245 (after pass 7)
 
-The first two passes took 31 and about 40 minutes, the later ones 5 to 10.
+The first two passes took 31 and about 40 minutes, the later ones 5 to 10. Routing was still converging, 21
+violations after its thirteenth pass, when this record was written.
+
+Not run
+=======
+
+- The top's ECO, final stage and sign-off had not finished when this record was written, so this run gives no
+  sign-off figures for the top. Its routed database stays in the build folder, which is not committed.
+- The own checks on the top's final netlist (scan shift, power cycle, reset, clamps, flat timing on sign-off
+  parasitics, IR maps) need the top's sign-off results, and were not run.
+- ``make handoff`` and ``make abstract-check`` need both levels' sign-off results, and were not run.
+- The tile's sign-off ran with ``--release`` only; its figures lie within 2% of the committed record, so the
+  record was not renewed.
+
+Next
+====
+
+- From this run's routed database: ``make top-final`` (ECO and final, about 50 minutes), then ``signoff run
+  signoff/fec_top.toml --record`` and the own checks. If the build folder is gone, the whole run takes about six
+  hours from a clean checkout and must start at the beginning of a session.
+- A release: ``make signoff SIGNOFF_ARGS=--record``, commit ``runs/signoff.csv``, then ``make signoff
+  SIGNOFF_ARGS=--release`` at that commit (the layout stages are then up to date).
+- Beat gate enables: trial G's result decides whether the beat registers and flags go under their pins with the
+  gates driving their own leaf buffers; it needs the tree stage and global route of a full run before it goes into
+  the flow. The tree builder's two levels below a compact gate and the ``phy_valid`` buffer chain are the two
+  causes to remove.
+- Clock slew at the tile gates' enable registers (78.7 ps at SS at the tree stage): they hang on the tile
+  branches' long nets, and sign-off limits clock slew at 60 ps at TT.
