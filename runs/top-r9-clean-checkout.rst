@@ -197,8 +197,12 @@ instead of the tree builder's leaves::
     hold WNS                       +0.7 ps at FF
 
 That recovered 30 ps of trial E's loss, but not the ``phy_valid`` chain. The plan also registers each module's
-``phy_valid`` flags at its pins, so trial G (running when this was written) adds the eight flag registers of each
-module beside its ``phy_valid`` pin, which leaves the port's net local to the pin, the gates and the flags.
+``phy_valid`` flags at its pins, so trial G placed again with the eight flag registers of each module beside its
+``phy_valid`` pin as well, which leaves the port's net local to the pin, the gates and the flags, and then built
+the tree as in trial F. Its placement met (setup 0.0 ps, 0.0 ps into the tiles, 61,011 own cells, 2.15% SLVT).
+The setup repair after its tree ended at -54.5 ps on the same enable as before (module 0, group 0), about where
+trial F ended, so the flags' placement did not remove that miss. Its tree report and the enable's path had not
+been read when this record was written, and the cause on module 0 is not known.
 
 The trial versions of ``post_global_place.tcl`` (trial G's; trial E ran it without the flag registers) and ``clock_tree.tcl`` (trials A to C and F,
 sized by the variables ``BEAT_LEAVES`` and ``BEAT_LEAF_CELL``) are kept as patches against the flow files of commit
@@ -250,15 +254,15 @@ Detailed route
 Detailed routing started on fifteen threads at 20:25 UTC, beside the trials above (on up to six of the same
 CPUs). Violations after each pass, against runs top-r8 and top-r7::
 
-    pass      0       1      2      3     4     5     6     7    8    9   10   11   12
-    top-r9  36408   12032  11323  1610   688   424   281   211  186  139   54   26   21
+    pass      0       1      2      3     4     5     6     7    8    9   10   11   12   13   14
+    top-r9  36408   12032  11323  1610   688   424   281   211  186  139   54   26   21   21    2
     top-r8  28504    9726   8848   983   288   155   143    77   (lost with its build folder)
     top-r7  28131    9068   7826   458   ...                      0 (in the eighth)
 
     Total wire length = 1360977 um, vias 988245 (after pass 7)
 
-The first two passes took 31 and about 40 minutes, the later ones 5 to 10. Routing was still converging, 21
-violations after its thirteenth pass, when this record was written.
+The first two passes took 31 and about 40 minutes, the later ones 5 to 10. Routing was still converging when this
+record was written: 21 violations after the thirteenth and fourteenth passes, 2 after the fifteenth.
 
 Not run
 =======
@@ -279,9 +283,9 @@ Next
   hours from a clean checkout and must start at the beginning of a session.
 - A release: ``make signoff SIGNOFF_ARGS=--record``, commit ``runs/signoff.csv``, then ``make signoff
   SIGNOFF_ARGS=--release`` at that commit (the layout stages are then up to date).
-- Beat gate enables: trial G's result decides whether the beat registers and flags go under their pins with the
-  gates driving their own leaf buffers; it needs the tree stage and global route of a full run before it goes into
-  the flow. The tree builder's two levels below a compact gate and the ``phy_valid`` buffer chain are the two
-  causes to remove.
+- Beat gate enables: read trial G's worst enable path (module 0, group 0) before another trial. Trials E to G
+  placed the registers as the plan draws them and tightened the tree (port registers within 15 ps at SS), but
+  each left the enables worse than run top-r9's -36.1 ps. Nothing of them goes into the flow until a trial beats
+  that at the tree stage and holds at global route.
 - Clock slew at the tile gates' enable registers (78.7 ps at SS at the tree stage): they hang on the tile
   branches' long nets, and sign-off limits clock slew at 60 ps at TT.
