@@ -201,8 +201,33 @@ That recovered 30 ps of trial E's loss, but not the ``phy_valid`` chain. The pla
 ``phy_valid`` pin as well, which leaves the port's net local to the pin, the gates and the flags, and then built
 the tree as in trial F. Its placement met (setup 0.0 ps, 0.0 ps into the tiles, 61,011 own cells, 2.15% SLVT).
 The setup repair after its tree ended at -54.5 ps on the same enable as before (module 0, group 0), about where
-trial F ended, so the flags' placement did not remove that miss. Its tree report and the enable's path had not
-been read when this record was written, and the cause on module 0 is not known.
+trial F ended, so the flags' placement did not remove that miss.
+
+Trial G's tree stage was built again the next day from its saved placement (same scripts, four threads on CPUs 1
+to 4), to read that enable's path, which the first attempt lost with the session. The repair ended at the same
+-54.5 ps. The path at SS on placement estimates (``report_checks -format full_clock_expanded``, abridged)::
+
+    phy_valid[0] (in)                          1285.3   input delay 400 ps after the mean arrival 879.5
+    input4175/Y   BUFx6f   (180.0,  2.2)       1306.6
+    place24992/Y  BUFx12f  (203.5, 16.7)       1336.9
+    place24990/Y  BUFx12f  (312.0, 36.7)       1417.7   44.4 ps of wire, 135 ps of slew at its input
+    wire31616/Y   BUFx16f  (297.4, 36.7)       1443.1
+    wire31615/Y   BUFx16f  (224.4, 16.2)       1532.7   46.0 ps of wire
+    group[0] ENA           (158.2,  6.8)       1549.9   arrival
+    group[0] CLK                               1572.3   683 ps after the edge, 196 ps ahead of the mean
+    required                                   1485.9   after 27.0 ps of uncertainty and 59.4 ps of setup
+    slack                                       -64.0
+
+The port's net runs from the pin at x = 179.4 um out to x = 312 um and back to the gates beside the pin. Its far
+end serves ``u_beat_in.status_copy[0].held``, the module's flag for the beat flags, which trial G left where the
+placer had put it (281.6, 42.7), and the placement repair (``place24992``, ``place24990``) and the tree stage's
+repair (``wire31616``, ``wire31615``) buffered the net along that detour. Module 3's gates, whose net stays near
+its pin, meet with +103.0 ps (78 ps from the port to the enable). The same detour is in run top-r9's own
+placement, where module 0's gates lie between x = 242 and 309 um beside their registers, and the status copy at
+(280.9, 42.7). A trial H (trial G with each module's status copy beside its pin too) was started from the
+floorplan on CPUs 1 to 4. The same report also showed five ``axi_clk`` register paths in trial G between -12.2
+and -73.0 ps, which run top-r9's tree stage did not have (its worst path was a beat gate enable at -36.1 ps); their
+cause was not read.
 
 The trial versions of ``post_global_place.tcl`` (trial G's; trial E ran it without the flag registers) and ``clock_tree.tcl`` (trials A to C and F,
 sized by the variables ``BEAT_LEAVES`` and ``BEAT_LEAF_CELL``) are kept as patches against the flow files of commit

@@ -172,6 +172,35 @@ if { [dict size $bins] } {
   }
 }
 utl::info FLW 756 "ECO: $neighbours kept nets cross a new or changed cell on M1 or M2"
+
+# Nets that the route stage left in violation
+# The detailed router's last passes on run top-r9 held one M2 short between two signal nets for passes 16 to 21
+# and beyond. Kept nets keep no guides below, so such a violation would stay. The signal nets that the route
+# stage's final report names are routed again here. The report is written even when it is empty, so a missing
+# one fails the stage, as does a net name that the database does not hold.
+set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+if { ![file exists $route_drc] } {
+  utl::error FLW 757 "ECO: the route stage's violation report $route_drc is missing"
+}
+set report [open $route_drc]
+set violated 0
+foreach line [split [read $report] "\n"] {
+  if { ![regexp {^\s*srcs:} $line] } {
+    continue
+  }
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      utl::error FLW 758 "ECO: net $name of the route stage's violation report is not in the database"
+    }
+    if { ![$net isSpecial] && ![dict exists $touched [$net getName]] } {
+      dict set touched [$net getName] $net
+      incr violated
+    }
+  }
+}
+close $report
+utl::info FLW 759 "ECO: $violated nets of the route stage's violation report routed again"
 utl::info FLW 751 "ECO: [dict size $touched] nets routed again"
 foreach net [dict values $touched] {
   if { [$net getWire] != "NULL" } {
