@@ -163,7 +163,8 @@ file.
    * - top-r9
      - both
      - ``make signoff`` from a clean checkout of f6025be; tile SIGNOFF PASS with ``--release``; top through
-       global route, then detailed routing
+       global route, then detailed routing, started again from the saved global-route database (one violation
+       after its 37th pass); beat gate trials A to H
      - -36.1 (tree), +0.8 (global route), -29.6 (flat timing at global route, placement estimates)
      - -346 (tree)
      - +0.8 (tree), -14.3 (flat timing at FF)

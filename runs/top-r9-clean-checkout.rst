@@ -224,15 +224,34 @@ placer had put it (281.6, 42.7), and the placement repair (``place24992``, ``pla
 repair (``wire31616``, ``wire31615``) buffered the net along that detour. Module 3's gates, whose net stays near
 its pin, meet with +103.0 ps (78 ps from the port to the enable). The same detour is in run top-r9's own
 placement, where module 0's gates lie between x = 242 and 309 um beside their registers, and the status copy at
-(280.9, 42.7). A trial H (trial G with each module's status copy beside its pin too) was started from the
-floorplan on CPUs 1 to 4. The same report also showed five ``axi_clk`` register paths in trial G between -12.2
-and -73.0 ps, which run top-r9's tree stage did not have (its worst path was a beat gate enable at -36.1 ps); their
-cause was not read.
+(280.9, 42.7). The same report also showed five ``axi_clk`` register paths in trial G between -12.2 and -73.0 ps,
+which run top-r9's tree stage did not have (its worst path was a beat gate enable at -36.1 ps); their cause was not
+read.
+
+Trial H placed again from the floorplan as trial G did, with each module's status copy beside its pin as well (four
+threads on CPUs 1 to 4, beside the detailed routing), and built the tree as in trial F::
+
+    placement                       setup +0.1 ps, into the tiles +0.1 ps, 61,038 own cells, 2.25% SLVT
+    port registers from the mean    17.1 / 36.1 ps (SS / FF), none over 44.4
+    beat bank spread at SS          24.6 ps
+    worst clock pin slew            42.5 ps at u_tile7/clk (run top-r9: 78.7 ps)
+    tree setup WNS / TNS (SS)       -55.4 / -653.0 ps, at u_csr.lane_count[12]/D
+    beat gate enables               lead 86.5 ps on average; 14 of 64 below zero, module 0 at -55.1 ps
+    axi_clk worst                   -6.6 ps (trial G: -73.0 ps)
+
+The status copy now sits at the pin (188.6, 13.0), but module 0's enable keeps the same path, through
+``place24992`` at (203.5, 17.3) and ``place24990`` at (312.0, 36.5), and the latter's sibling ``place24991`` drives
+nothing that the trace found. These buffers carry the same names and places as in run top-r9's own placement: they
+come from the repair that timing-driven global placement keeps (``-keep_resize_below_overflow``), which runs before
+the hook that moves the registers, so they stay where the old loads were. Moving the registers therefore also
+needs those buffers taken out (or moved) in the same hook, so that placement repair buffers the nets again. The
+new worst path, ``u_csr.lane_count[12]``, was not read.
 
 The trial versions of ``post_global_place.tcl`` (trial G's; trial E ran it without the flag registers) and ``clock_tree.tcl`` (trials A to C and F,
 sized by the variables ``BEAT_LEAVES`` and ``BEAT_LEAF_CELL``) are kept as patches against the flow files of commit
 f6025be, written by ``git diff``: ``runs/patches/top-r9-trial-e-beat-placement.patch`` and
-``runs/patches/top-r9-trial-f-beat-leaves.patch``. Neither is part of the flow.
+``runs/patches/top-r9-trial-f-beat-leaves.patch``; trial H's ``post_global_place.tcl``, written the same way, is
+``runs/patches/top-r9-trial-h-beat-placement.patch``. None is part of the flow.
 
 Flat timing at global route
 ===========================
@@ -286,31 +305,53 @@ CPUs). Violations after each pass, against runs top-r8 and top-r7::
 
     Total wire length = 1360977 um, vias 988245 (after pass 7)
 
-The first two passes took 31 and about 40 minutes, the later ones 5 to 10. Routing was still converging when this
-record was written: 21 violations after the thirteenth and fourteenth passes, 2 after the fifteenth.
+The first two passes took 31 and about 40 minutes, the later ones 5 to 10. That routing ended with the session
+after its fifteenth pass (2 violations), before it wrote a database.
+
+Detailed routing was started again the next day from the saved global-route database (``5_1_grt.odb`` and its
+guides), by the flow's own ``do-5_2_route`` and the later route steps on the same fifteen threads, at 00:40 UTC,
+with nothing else running beside it until about 04:15. Every pass up to the fifteenth gave the same violation count as
+above, so the router repeats exactly at a fixed thread count. Pass times were 50 and 34 minutes for the second and
+third passes, then 6 to 10 minutes, and 2 to 5 minutes from the fourteenth on, when the load stood at one core::
+
+    pass     14   15   16   17   18   19   20   21
+    count     2    2    1    1    1    1    1    1
+
+The last one is an M2 short between ``module_data[2458]`` and ``net36991`` at (344.2, 20.9) um; the other, until
+pass 15, was an M3 spacing miss between ``net24942`` and VDD at the same x. The router goes on to its limit of 64
+passes unless it clears them. Since the ECO stage routes only the nets it touches and takes the guides off every
+other net, such a short would stay through it, so the ECO stage now also routes again every signal net that the
+route stage's final report names (commit bac0690; its parsing was run on this route's report of pass 15, where it
+took the three nets, and it stops on a missing report and on a name that the database lacks).
 
 Not run
 =======
 
-- The top's ECO, final stage and sign-off had not finished when this record was written, so this run gives no
-  sign-off figures for the top. Its routed database stays in the build folder, which is not committed.
+- The top's ECO, final stage and sign-off had not run when this record was written: the restarted detailed
+  routing was at one violation after its thirty-seventh pass and goes on to at most 64. So this run still gives no
+  sign-off figures for the top. A script in the build folder (not committed) then runs ``make top-final``, the
+  picture, ``signoff run signoff/fec_top.toml --record``, the own checks, ``make handoff`` and ``make
+  abstract-check`` in that order; the session's end is likely to stop it before sign-off ends.
 - The own checks on the top's final netlist (scan shift, power cycle, reset, clamps, flat timing on sign-off
   parasitics, IR maps) need the top's sign-off results, and were not run.
 - ``make handoff`` and ``make abstract-check`` need both levels' sign-off results, and were not run.
 - The tile's sign-off ran with ``--release`` only; its figures lie within 2% of the committed record, so the
   record was not renewed.
+- Trials G and H did not reach global route, and their worst paths after the tree were read only as far as given
+  above.
 
 Next
 ====
 
-- From this run's routed database: ``make top-final`` (ECO and final, about 50 minutes), then ``signoff run
-  signoff/fec_top.toml --record`` and the own checks. If the build folder is gone, the whole run takes about six
-  hours from a clean checkout and must start at the beginning of a session.
+- From this run's routed database, once written (``5_route_routed.odb``): ``make top-final`` (ECO and final, about
+  50 minutes), then ``signoff run signoff/fec_top.toml --record`` and the own checks. If the build folder is gone,
+  the whole run takes about six hours from a clean checkout and must start at the beginning of a session; detailed
+  routing alone took four hours here.
 - A release: ``make signoff SIGNOFF_ARGS=--record``, commit ``runs/signoff.csv``, then ``make signoff
   SIGNOFF_ARGS=--release`` at that commit (the layout stages are then up to date).
-- Beat gate enables: read trial G's worst enable path (module 0, group 0) before another trial. Trials E to G
-  placed the registers as the plan draws them and tightened the tree (port registers within 15 ps at SS), but
-  each left the enables worse than run top-r9's -36.1 ps. Nothing of them goes into the flow until a trial beats
-  that at the tree stage and holds at global route.
+- Beat gate enables: a trial of H with the buffers of each ``phy_valid`` net taken out in the hook that moves the
+  registers, judged at the tree stage and at global route against run top-r9's -36.1 ps and +0.8 ps, and the read
+  of H's ``u_csr.lane_count[12]`` path. Nothing of trials A to H goes into the flow until a trial beats run top-r9
+  at both stages.
 - Clock slew at the tile gates' enable registers (78.7 ps at SS at the tree stage): they hang on the tile
-  branches' long nets, and sign-off limits clock slew at 60 ps at TT.
+  branches' long nets, and sign-off limits clock slew at 60 ps at TT. Trial H's placement gave 42.5 ps.
