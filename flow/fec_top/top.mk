@@ -156,13 +156,18 @@ top-cts: top-place
 	$(call top_stage,cts,$(TOP_CTS_IN),$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts && \
 		$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/cts_report.tcl RUN_LOG_NAME_STEM=cts_report,$(TOP_RESULTS)/4_cts.odb)
 
-# Routing, on eight threads
-TOP_ROUTE_CPUS    ?= 0,8-14
-TOP_ROUTE_THREADS ?= 8
+# Routing, on 15 threads
+# The detailed router repeats exactly only at a fixed thread count. Run top-r9 routed on 15 threads on CPUs 0 to
+# 14, so these are the defaults.
+include $(TOP_FLOW)/route.mk
+TOP_ROUTE_CPUS    ?= 0-14
+TOP_ROUTE_THREADS ?= 15
 TOP_ORFS_ROUTE = taskset -c $(TOP_ROUTE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FEC_ROOT=$(TOP_ROOT) \
-	TILE_ABSTRACT=$(TILE_ABSTRACT) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
-TOP_ROUTE_IN = $(TOP_STAMPS)/cts $(TOP_FLOW)/pre_global_route.tcl $(TOP_ROOT)/flow/common/connect.tcl
+	TILE_ABSTRACT=$(TILE_ABSTRACT) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION)
+TOP_ROUTE_IN = $(TOP_STAMPS)/cts $(TOP_FLOW)/pre_global_route.tcl $(TOP_ROOT)/flow/common/connect.tcl \
+	$(TOP_FLOW)/route.mk
 
 top-route: top-cts
 	$(call top_stage,route,$(TOP_ROUTE_IN),$(TOP_ORFS) clean_route && $(TOP_ORFS_ROUTE) do-route && \
