@@ -247,11 +247,49 @@ the hook that moves the registers, so they stay where the old loads were. Moving
 needs those buffers taken out (or moved) in the same hook, so that placement repair buffers the nets again. The
 new worst path, ``u_csr.lane_count[12]``, was not read.
 
+Trial I placed again from the floorplan as trial H did, and in the same hook took out the buffers between each
+``phy_valid`` pin's input buffer and its loads (11 of them over the eight nets), joining their loads to the net
+that fed them, so that the repair after the hook buffers the nets on the moved cells. The stock ``remove_buffers``
+could not do this: given the eleven instances, it took out every buffer of the design (12,009 in a first attempt
+of this trial, stopped; 12,968 on trial H's database in a probe), so the hook edits the database. Its tree was
+built with one BUFx16f per gate (the script's default) where trials F to H had two BUFx12f. Four threads on CPUs
+11 to 14, beside the detailed routing below::
+
+                                    run top-r9       trial H          trial I
+    placement setup (SS)            +0.8 ps          +0.1 ps          +0.4 ps
+    port registers from the mean    39.8 / 36.2      17.1 / 36.1      14.3 / 36.6 ps (SS / FF)
+    beat bank spread at SS          64.4 ps          24.6 ps          24.2 ps
+    worst clock pin slew (SS)       78.7 ps          42.5 ps          50.1 ps
+    tree setup WNS / TNS (SS)       -36.1 / -346.1   -55.4 / -653.0   -20.3 / -39.2 ps
+    beat gate enables               21 of 64 < 0     14 of 64 < 0     none below zero, worst +36.1 ps
+    tree hold WNS (FF)              +0.8 ps          -2.5 ps          -1.9 ps
+
+Every beat gate enable met, with 79.3 ps of lead on average. Trial I's worst setup paths at the tree stage are
+others: ``reset_copy[0]`` to ``u_seq.clock_enable_copy[7]`` (-20.3 ps; the tile gate's enable register sits on
+the east tile branch, clocked 406 ps before the reset copy, and the path crosses about 300 um) and the same reset
+copy to ``u_axi.core_accepting`` across the clock crossing (-10.6 ps, through a 139 ps hold cell). Trial H's worst
+path, now read, was of the same kind: ``u_csr.word[0]`` on the lane counters' tap (clocked at 874.6 ps) to
+``u_csr.lane_count[12]`` on the west stream tap (763.4 ps), over a 161 ps wire.
+
+Trial I's global route did not finish. The first route needed 27 extra congestion passes and 88 minutes (run top-r9:
+11 passes, 13 minutes) to reach zero overflow, with 1,866,784 um of wire against 1,495,772 um (+25%), and the
+router then stopped in the repair after it::
+
+    [ERROR GRT-0183] Net net23093: heap underflow during 3D maze routing.
+
+The overflow in its later congestion reports lies in the south band at y = 35 um and x = 257 to 344 um, among
+the ``phy_data`` and ``module_data`` nets: with each module's 512 registers in a block under its pins, every
+deinterleave wire runs east or west along the band to its tile, where the placer had put those registers near
+the tiles that read them. So placing the beat registers under their pins fixes the enables and the clock balance
+but costs a quarter more wire and a route that this flow cannot finish, and it was not adopted. The repair's
+routing error was not looked into further.
+
 The trial versions of ``post_global_place.tcl`` (trial G's; trial E ran it without the flag registers) and ``clock_tree.tcl`` (trials A to C and F,
 sized by the variables ``BEAT_LEAVES`` and ``BEAT_LEAF_CELL``) are kept as patches against the flow files of commit
 f6025be, written by ``git diff``: ``runs/patches/top-r9-trial-e-beat-placement.patch`` and
 ``runs/patches/top-r9-trial-f-beat-leaves.patch``; trial H's ``post_global_place.tcl``, written the same way, is
-``runs/patches/top-r9-trial-h-beat-placement.patch``. None is part of the flow.
+``runs/patches/top-r9-trial-h-beat-placement.patch``; trial I's, the same way, is
+``runs/patches/top-r9-trial-i-beat-placement.patch``. None is part of the flow.
 
 Flat timing at global route
 ===========================
@@ -323,6 +361,18 @@ passes unless it clears them. Since the ECO stage routes only the nets it touche
 other net, such a short would stay through it, so the ECO stage now also routes again every signal net that the
 route stage's final report names (commit bac0690; its parsing was run on this route's report of pass 15, where it
 took the three nets, and it stops on a missing report and on a name that the database lacks).
+
+The second start ended with that session at 06:05 UTC, during pass 43, still at the one M2 short, and again
+before it wrote a database. Pass times from the fourteenth pass on were 1 to 7 minutes, so passes 17 to 42 took
+2 hours 30 minutes without a change in the count.
+
+Detailed routing was started a third time at 06:23 UTC the day after, from the same global-route database, on the
+same fifteen threads, with the route stage now stopping after pass 16 (``flow/fec_top/route.mk``, commit a40a388;
+``DETAILED_ROUTE_END_ITERATION=17``). Since the router repeats exactly at this thread count, the route ends where
+the second start stood after pass 16, and the ECO stage routes the nets of its last violation again. The route
+stage's defaults are now fifteen threads on CPUs 0 to 14, as run here, so that a clean build repeats this route.
+Its first four passes ran beside trial I below (four threads) and took 38, 54, 37 and 22 minutes, against 34,
+50, 34 and 23 in the second start, with the same counts: 36,408, 12,032, 11,323 and 1,610.
 
 Not run
 =======
