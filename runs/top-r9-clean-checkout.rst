@@ -277,10 +277,11 @@ router then stopped in the repair after it::
 
     [ERROR GRT-0183] Net net23093: heap underflow during 3D maze routing.
 
-The overflow in its later congestion reports lies in the south band at y = 35 um and x = 257 to 344 um, among
-the ``phy_data`` and ``module_data`` nets: with each module's 512 registers in a block under its pins, every
-deinterleave wire runs east or west along the band to its tile, where the placer had put those registers near
-the tiles that read them. So placing the beat registers under their pins fixes the enables and the clock balance
+Its congestion reports place the overflow in horizontal edges at x = 250 to 300 um over the whole height from
+y = 0 to 120 um (4,802 edges after the tenth pass, 404 after the fifteenth, 10 after the twentieth), among the
+``phy_data`` and ``module_data`` nets: with each module's 512 registers in a block under its pins, the
+deinterleave wires run east or west to their tiles and cross there, where the placer had put those registers
+near the tiles that read them. So placing the beat registers under their pins fixes the enables and the clock balance
 but costs a quarter more wire and a route that this flow cannot finish, and it was not adopted. The repair's
 routing error was not looked into further.
 
