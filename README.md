@@ -112,7 +112,7 @@ The flow, stage by stage (each stage saves its database and runs again only when
 
 The tile abstract comes from the placed tile unless `TILE_ABSTRACT_FROM=final` is given, so that CI can place the top
 without routing the tile. Both levels from a clean checkout to GDS, sign-off at both levels and the project's own
-checks on the final netlists (`scripts/signoff.sh`, about eight and a half hours on this machine's 15 cores, of
+checks on the final netlists (`scripts/signoff.sh`, about eight hours on this machine's 15 cores, of
 them about four and a half in the top's detailed routing; a stopped run goes on from the last stage it saved):
 
     make signoff
