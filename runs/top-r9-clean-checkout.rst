@@ -368,12 +368,19 @@ before it wrote a database. Pass times from the fourteenth pass on were 1 to 7 m
 2 hours 30 minutes without a change in the count.
 
 Detailed routing was started a third time at 06:23 UTC the day after, from the same global-route database, on the
-same fifteen threads, with the route stage now stopping after pass 16 (``flow/fec_top/route.mk``, commit a40a388;
-``DETAILED_ROUTE_END_ITERATION=17``). Since the router repeats exactly at this thread count, the route ends where
-the second start stood after pass 16, and the ECO stage routes the nets of its last violation again. The route
-stage's defaults are now fifteen threads on CPUs 0 to 14, as run here, so that a clean build repeats this route.
-Its first four passes ran beside trial I below (four threads) and took 38, 54, 37 and 22 minutes, against 34,
-50, 34 and 23 in the second start, with the same counts: 36,408, 12,032, 11,323 and 1,610.
+same fifteen threads, with the route stage now stopping at an end iteration of 17 (``flow/fec_top/route.mk``,
+commit a40a388; ``DETAILED_ROUTE_END_ITERATION=17``), which the router takes as passes 0 to 17. Since it repeats
+exactly at this thread count, the route ends where the second start stood after pass 17, and the ECO stage routes
+the nets of its last violation again. The route stage's defaults are now fifteen threads on CPUs 0 to 14, as run
+here, so that a clean build repeats this route. Its first four passes ran beside trial I above (four threads) and
+took 38, 54, 37 and 22 minutes, against 34, 50, 34 and 23 in the second start; the counts of every pass were the
+same as in the second start. The route wrote its database at 11:04 UTC::
+
+    detailed_route: 4 h 35 min 58 s elapsed, 38 h 52 min of CPU, peak 35.9 GB
+    total wire length 1,361,126 um, 988,964 vias
+    antenna check: 0 net and 0 pin violations
+    5_route_drc.rpt: one violation
+        Short, net4098 against net36991, (344.155, 20.898) - (344.237, 20.916) um on M2
 
 Not run
 =======

@@ -68,7 +68,7 @@ remove_fillers
 global_route -start_incremental
 repair_design_helper
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-source $::env(TOP_FLOW_DIR)/hold_cells.tcl
+source [file join [file dirname $::env(TOP_FLOW_SDC)] hold_cells.tcl]
 set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 fix_hold_at Routed [hold_endpoints 0] $hold_cells 0 {}
 eco_summary repaired
