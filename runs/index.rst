@@ -163,12 +163,13 @@ file.
    * - top-r9
      - both
      - ``make signoff`` from a clean checkout of f6025be; tile SIGNOFF PASS with ``--release``; top through
-       global route, then detailed routing, started again from the saved global-route database (one violation
-       after its 37th pass); beat gate trials A to H
-     - -36.1 (tree), +0.8 (global route), -29.6 (flat timing at global route, placement estimates)
+       global route, then detailed routing from the saved global-route database, stopped after pass 17 (one
+       M2 short, 4 h 36 min); ECO stage started; beat gate trials A to J
+     - -36.1 (tree), +0.8 (global route), -29.6 (flat timing at global route, placement estimates), -97.4
+       (routed, extracted, before ECO) and -79.9 (after its repair)
      - -346 (tree)
-     - +0.8 (tree), -14.3 (flat timing at FF)
+     - +0.8 (tree), -14.3 (flat timing at FF), -72.2 (routed, before ECO), +0.1 (after its repair)
      - 0
-     - see record
+     - 1 (router, after pass 17)
      - not recorded
      - top-r9-clean-checkout.rst

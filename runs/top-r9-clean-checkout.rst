@@ -285,6 +285,31 @@ near the tiles that read them. So placing the beat registers under their pins fi
 but costs a quarter more wire and a route that this flow cannot finish, and it was not adopted. The repair's
 routing error was not looked into further.
 
+Trial J kept the placer's beat registers and gates where it puts them, as in run top-r9, and changed only what
+lies on ``phy_valid``: in the hook after global placement, each module's eight flag copies and its status copy go
+beside their pin, and the buffers below each pin's input buffer are taken out as in trial I. The tree is the
+flow's. It ran on the flow of commit a40a388 with that hook (four threads on CPUs 11 to 14)::
+
+                                    run top-r9       trial J
+    placement setup (SS)            +0.8 ps          0.0 ps, 54,768 own cells, 0.47% SLVT
+    port registers from the mean    39.8 / 36.2      31.4 / 36.9 ps (SS / FF), none over 44.4
+    worst clock pin slew (SS)       78.7 ps          76.0 ps, at the same tile gate enable register
+    tree setup WNS / TNS (SS)       -36.1 / -346.1   -15.8 / -42.8 ps
+    tree hold WNS (FF)              +0.8 ps          +2.8 ps
+    beat gate enables               21 of 64 < 0     none below zero, worst +5.0 ps, lead 132.1 ps on average
+
+Module 0's input buffer now drives its nine flag registers beside the pin and its eight gates about 110 um east
+directly, and every enable met, with the gates' lead as large as in run top-r9. The worst paths after its tree
+are others: ``u_csr.word[0]`` to ``u_csr.lane_count[12]`` (-15.8 ps, between two taps of the tree, as in trial H),
+``u_seq.clock_enable_copy[7]`` (-7.7 ps, the tile gate enable register as in trial I), two CSR counters (-6.9 and
+-0.5 ps), two tile inputs (-3.2 and -1.6 ps), and ``axi_awvalid`` to ``u_axi.state[2]`` (-6.4 ps) through three
+HB4 hold cells that the PHY-window hold repair put on that AXI input. The same report shows the last stage of the
+``axi_clk`` balancing delay, a BUFx2, driving 31.7 fF with 259 ps of slew at SS into ``axi_clock_tap`` and the
+AXI read clock gate; trial I shows the same stage at 260 ps. That stage in run top-r9's own tree, and whether
+sign-off's clock slew limit (60 ps at TT) reaches it, have not been read.
+
+GLOBAL_ROUTE_J
+
 The trial versions of ``post_global_place.tcl`` (trial G's; trial E ran it without the flag registers) and ``clock_tree.tcl`` (trials A to C and F,
 sized by the variables ``BEAT_LEAVES`` and ``BEAT_LEAF_CELL``) are kept as patches against the flow files of commit
 f6025be, written by ``git diff``: ``runs/patches/top-r9-trial-e-beat-placement.patch`` and
@@ -382,34 +407,51 @@ same as in the second start. The route wrote its database at 11:04 UTC::
     5_route_drc.rpt: one violation
         Short, net4098 against net36991, (344.155, 20.898) - (344.237, 20.916) um on M2
 
+ECO
+===
+
+The chain in the build folder then ran ``make top-final`` on fifteen threads, which found every stage up to the
+route up to date. Its ECO stage stopped at once on its first top database, since ``eco.tcl`` read
+``TOP_FLOW_DIR`` from the environment, which the flow's ``run`` target does not export; it now sources
+``hold_cells.tcl`` beside ``flow.sdc`` as ``post_cts.tcl`` does (commit d108f08). The same commit corrected
+``route.mk``'s comment on the pass count. That changed the route stage's input hash, so the route stamp was written
+again by hand from the committed inputs, without routing again: the comment is the only change, and routing again
+takes four and a half hours.
+
+The ECO stage, started again at 11:11 UTC, on the routed database's extracted wires (``5_4_eco.log``)::
+
+    ECO before:   36 slew and 0 capacitance misses, setup WNS -97.4 ps, hold WNS -72.2 ps
+    ECO repaired: 34 slew and 0 capacitance misses, setup WNS -79.9 ps, hold WNS 0.1 ps
+    Routed hold: 124 endpoints, 246 delay cells, 0 without room for hold and setup
+    1,169 kept nets cross a new or changed cell on M1 or M2
+    2 nets of the route stage's violation report routed again
+    1,851 nets routed again, NDR cleared on 436 kept nets
+
+Its detailed routing of those nets then stood at ECO_STATE. The setup paths behind -97.4 and -79.9 ps and the 34
+slew misses that repair left were not read.
+
 Not run
 =======
 
-- The top's ECO, final stage and sign-off had not run when this record was written: the restarted detailed
-  routing was at one violation after its thirty-seventh pass and goes on to at most 64. So this run still gives no
-  sign-off figures for the top. A script in the build folder (not committed) then runs ``make top-final``, the
-  picture, ``signoff run signoff/fec_top.toml --record``, the own checks, ``make handoff`` and ``make
-  abstract-check`` in that order; the session's end is likely to stop it before sign-off ends.
-- The own checks on the top's final netlist (scan shift, power cycle, reset, clamps, flat timing on sign-off
-  parasitics, IR maps) need the top's sign-off results, and were not run.
-- ``make handoff`` and ``make abstract-check`` need both levels' sign-off results, and were not run.
+- The ECO stage did not finish, so the final stage, the top's sign-off, the own checks on its final netlist,
+  ``make handoff`` and ``make abstract-check`` did not run, and this run gives no sign-off figures for the top.
 - The tile's sign-off ran with ``--release`` only; its figures lie within 2% of the committed record, so the
   record was not renewed.
-- Trials G and H did not reach global route, and their worst paths after the tree were read only as far as given
-  above.
+- Trials G to J were judged on placement estimates at the tree stage; only trials I and J reached global route.
 
 Next
 ====
 
-- From this run's routed database, once written (``5_route_routed.odb``): ``make top-final`` (ECO and final, about
-  50 minutes), then ``signoff run signoff/fec_top.toml --record`` and the own checks. If the build folder is gone,
-  the whole run takes about six hours from a clean checkout and must start at the beginning of a session; detailed
-  routing alone took four hours here.
+- From this run's routed database (``5_route_routed.odb``, kept in the build folder with its stamps): read the setup
+  paths and slew misses of the routed database on extracted wires, and the ECO's routing of its 1,851 nets, which
+  routes every net that crosses a new cell on M1 or M2. Then ``make top-final`` and ``signoff run
+  signoff/fec_top.toml --record`` and the own checks. If the build folder is gone, the whole run takes about eight
+  hours from a clean checkout, four and a half of them in the top's detailed routing.
 - A release: ``make signoff SIGNOFF_ARGS=--record``, commit ``runs/signoff.csv``, then ``make signoff
   SIGNOFF_ARGS=--release`` at that commit (the layout stages are then up to date).
-- Beat gate enables: a trial of H with the buffers of each ``phy_valid`` net taken out in the hook that moves the
-  registers, judged at the tree stage and at global route against run top-r9's -36.1 ps and +0.8 ps, and the read
-  of H's ``u_csr.lane_count[12]`` path. Nothing of trials A to H goes into the flow until a trial beats run top-r9
-  at both stages.
-- Clock slew at the tile gates' enable registers (78.7 ps at SS at the tree stage): they hang on the tile
-  branches' long nets, and sign-off limits clock slew at 60 ps at TT. Trial H's placement gave 42.5 ps.
+- Beat gate enables: trial J's hook (flags beside their pins, the ``phy_valid`` buffers out) met every enable at
+  the tree stage with the placer's own register placement. It goes into the flow if run top-r9's sign-off shows
+  the enables missing, together with fixes for the other paths above, since it means placing and routing again.
+- Clock slew at the tile gates' enable registers (78.7 ps at SS at the tree stage, 76.0 ps in trial J): they hang
+  on the tile branches' long nets, and sign-off limits clock slew at 60 ps at TT. The ``axi_clk`` balancing
+  delay's last BUFx2 (259 ps of slew at SS in trials I and J) needs a larger cell.
