@@ -315,7 +315,8 @@ sized by the variables ``BEAT_LEAVES`` and ``BEAT_LEAF_CELL``) are kept as patch
 f6025be, written by ``git diff``: ``runs/patches/top-r9-trial-e-beat-placement.patch`` and
 ``runs/patches/top-r9-trial-f-beat-leaves.patch``; trial H's ``post_global_place.tcl``, written the same way, is
 ``runs/patches/top-r9-trial-h-beat-placement.patch``; trial I's, the same way, is
-``runs/patches/top-r9-trial-i-beat-placement.patch``. None is part of the flow.
+``runs/patches/top-r9-trial-i-beat-placement.patch``; trial J's, against commit a40a388, is
+``runs/patches/top-r9-trial-j-valid-flags.patch``. None is part of the flow.
 
 Flat timing at global route
 ===========================
