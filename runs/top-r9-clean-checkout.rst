@@ -308,7 +308,9 @@ HB4 hold cells that the PHY-window hold repair put on that AXI input. The same r
 AXI read clock gate; trial I shows the same stage at 260 ps. That stage in run top-r9's own tree, and whether
 sign-off's clock slew limit (60 ps at TT) reaches it, have not been read.
 
-GLOBAL_ROUTE_J
+Trial J's global route (four threads, beside the ECO stage below) reached zero overflow after 12 extra congestion
+passes, with 1,500,400 um of wire (run top-r9: 11 passes, 1,495,772 um), so it routes as run top-r9 does. Its
+repair after global route had not finished when this record was written.
 
 The trial versions of ``post_global_place.tcl`` (trial G's; trial E ran it without the flag registers) and ``clock_tree.tcl`` (trials A to C and F,
 sized by the variables ``BEAT_LEAVES`` and ``BEAT_LEAF_CELL``) are kept as patches against the flow files of commit
@@ -428,7 +430,8 @@ The ECO stage, started again at 11:11 UTC, on the routed database's extracted wi
     2 nets of the route stage's violation report routed again
     1,851 nets routed again, NDR cleared on 436 kept nets
 
-Its detailed routing of those nets then stood at ECO_STATE. The setup paths behind -97.4 and -79.9 ps and the 34
+Its detailed routing of those nets counted 22,441 violations after its first pass (17 minutes, 38.1 GB at peak)
+and 1,477 after its second, and it was still routing when this record was written. The setup paths behind -97.4 and -79.9 ps and the 34
 slew misses that repair left were not read.
 
 Not run
