@@ -17,9 +17,8 @@ in the table are still those of run top-r5. Run top-r9 built both levels from a 
 flow; its top passed global route with no overflow and +0.8 ps of setup on estimated wires, and its detailed
 routing, now stopped after pass 17, ended with one M2 short in 4 h 36 min on 15 threads. On the routed database's
 extracted wires the ECO stage found setup at -97.4 ps and hold at -72.2 ps, repaired hold to +0.1 ps and setup
-to -79.9 ps (paths not yet read), and was still routing its 1,851 changed nets again when this was written (22,441 violations after the first
-pass, 1,477 after the second). The top's
-sign-off has not run on it.
+to -79.9 ps (paths not yet read), and was still routing its 1,851 changed nets again when this was written
+(22,441 violations after the first pass, 1,477 after the second). The top's sign-off has not run on it.
 
 ## Targets and results
 
