@@ -309,8 +309,10 @@ AXI read clock gate; trial I shows the same stage at 260 ps. That stage in run t
 sign-off's clock slew limit (60 ps at TT) reaches it, have not been read.
 
 Trial J's global route (four threads, beside the ECO stage below) reached zero overflow after 12 extra congestion
-passes, with 1,500,400 um of wire (run top-r9: 11 passes, 1,495,772 um), so it routes as run top-r9 does. Its
-repair after global route had not finished when this record was written.
+passes, with 1,500,400 um of wire (run top-r9: 11 passes, 1,495,772 um), so it routes as run top-r9 does. But its
+setup repair on the global routes ended at -23.6 ps, with 16 endpoints below zero, the worst the enable of module
+1's fourth beat clock gate (``group[3]``), where run top-r9's ended at +0.8 ps. On global-route estimates the
+gates' 132 ps lead is back in charge, so trial J does not beat run top-r9 at both stages and was not adopted.
 
 The trial versions of ``post_global_place.tcl`` (trial G's; trial E ran it without the flag registers) and ``clock_tree.tcl`` (trials A to C and F,
 sized by the variables ``BEAT_LEAVES`` and ``BEAT_LEAF_CELL``) are kept as patches against the flow files of commit
@@ -454,8 +456,9 @@ Next
 - A release: ``make signoff SIGNOFF_ARGS=--record``, commit ``runs/signoff.csv``, then ``make signoff
   SIGNOFF_ARGS=--release`` at that commit (the layout stages are then up to date).
 - Beat gate enables: trial J's hook (flags beside their pins, the ``phy_valid`` buffers out) met every enable at
-  the tree stage with the placer's own register placement. It goes into the flow if run top-r9's sign-off shows
-  the enables missing, together with fixes for the other paths above, since it means placing and routing again.
+  the tree stage but missed by -23.6 ps after global route, where run top-r9 met. Placing the registers under the
+  pins (trial I) removes the lead but not the route. Run top-r9's sign-off will show where the enables stand on
+  extracted wires; the lead of a gate over registers spread along the band is the cause left to fix.
 - Clock slew at the tile gates' enable registers (78.7 ps at SS at the tree stage, 76.0 ps in trial J): they hang
   on the tile branches' long nets, and sign-off limits clock slew at 60 ps at TT. The ``axi_clk`` balancing
   delay's last BUFx2 (259 ps of slew at SS in trials I and J) needs a larger cell.

@@ -52,7 +52,7 @@ to -79.9 ps (paths not yet read), and was still routing its 1,851 changed nets a
 | routed ECO stage (`make top-eco`) | run top-r7: its detailed route reached 2,103,729 violations at 30% of the first pass and was stopped; tile trial of the present script: 91 nets routed again, 0 violations in four passes; run top-r9: 1,851 nets routed again (1,169 of them kept nets over new cells), 22,441 violations after the first pass and 1,477 after the second | Extraction rewrote every wire in place, every net kept its guides, kept clock wires carried a double-spacing rule that the incremental route flagged against the rails, and kept wires ran over new cells' pins. All four are handled, and the ECO routes only when a net changed. It has not yet finished on a top database: on run top-r9 it first stopped on an unexported variable (fixed in commit d108f08), and its second start was still routing when this was written. |
 | top static drop (`fec_top:ir`) | run top-r5: VDD_FEC 2.28%, VDD 2.15% (limit 2.1%) | The new grid read 1.83% and 1.53% on run top-r5's database. Run top-r7's sign-off passed DRC, LVS and the grid checks on it, but could not compute its drop, since the power check failed on the netlist. |
 | flat timing (`scripts/flat_timing.tcl`) | run top-r5: setup -180.7 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7 at global route (estimates): setup -148.7 ps at SS, hold -129.8 ps at FF; run top-r8 at global route (estimates): setup -36.2 ps at SS, hold -17.7 ps at FF, into the tiles -18.6 ps | Slew limits at the tile pins and no tile hold buffers on the beat inputs since run top-r6; the new tree and the endpoint hold cells since run top-r8. Run top-r9 at global route (placement estimates): setup -29.6 ps at SS (a beat gate's enable), hold -14.3 ps at FF (a PHY input) and -18.5 ps in shift (`axi_arready`). The mean that its port budgets count from includes the tiles' registers, but lies within 2.7 ps of the top's own mean (probe in run top-r9), so that is not the cause. |
-| beat clock gate enables (part of `fec_top:slack`) | run top-r9 tree stage: -36.1 ps at SS, 21 of 64 gates below zero; a gate's clock pin leads its registers by 131.9 ps on average | Each gate's 64 registers lie over 150 to 220 um of the south band, near the tiles that read them. Four tree trials on that placement were worse: gates driving their own leaf buffers (three sizes, -82.2 to -101.7 ps) and four copies of each gate (-59.3 ps, with new hold misses). Placing each module's registers (and then also its flag registers) under its own pins, as the plan draws them, cut the spread at the port registers to 15 ps at SS but left the enables at -52.5 to -83.1 ps in three more trials (run top-r9's record). In the last of them (G), module 0's enable net runs 130 um east to the module's status flag register, which stayed where the placer put it, and back to the gates beside the pin (270 ps from the port against 78 ps on module 3). A trial with that register beside the pin too (H) kept the detour, because the net's buffers come from timing-driven global placement, before the hook that moves the registers, and stay where the old loads were; its tree stage ended at -55.4 ps (a CSR path between two taps of the tree) with 42.5 ps of clock slew. Trial I also took those buffers out in the hook: every enable met at its tree stage (worst setup -20.3 ps, on a reset copy to a tile gate's enable register), but its global route needed 25% more wire and 88 minutes to clear its overflow and then stopped with a router error (GRT-0183), since the deinterleave wires now run from the pins to the tiles. Not adopted; run top-r9's sign-off will show the routed figure of these enables. |
+| beat clock gate enables (part of `fec_top:slack`) | run top-r9 tree stage: -36.1 ps at SS, 21 of 64 gates below zero; a gate's clock pin leads its registers by 131.9 ps on average | Each gate's 64 registers lie over 150 to 220 um of the south band, near the tiles that read them. Four tree trials on that placement were worse: gates driving their own leaf buffers (three sizes, -82.2 to -101.7 ps) and four copies of each gate (-59.3 ps, with new hold misses). Placing each module's registers (and then also its flag registers) under its own pins, as the plan draws them, cut the spread at the port registers to 15 ps at SS but left the enables at -52.5 to -83.1 ps in three more trials (run top-r9's record). In the last of them (G), module 0's enable net runs 130 um east to the module's status flag register, which stayed where the placer put it, and back to the gates beside the pin (270 ps from the port against 78 ps on module 3). A trial with that register beside the pin too (H) kept the detour, because the net's buffers come from timing-driven global placement, before the hook that moves the registers, and stay where the old loads were; its tree stage ended at -55.4 ps (a CSR path between two taps of the tree) with 42.5 ps of clock slew. Trial I also took those buffers out in the hook: every enable met at its tree stage (worst setup -20.3 ps, on a reset copy to a tile gate's enable register), but its global route needed 25% more wire and 88 minutes to clear its overflow and then stopped with a router error (GRT-0183), since the deinterleave wires now run from the pins to the tiles. Not adopted. Trial J took out only those buffers and put the flags beside the pins, with the placer's own register placement: every enable met at its tree stage (-15.8 ps worst, elsewhere), but after global route its repair ended at -23.6 ps on a beat gate's enable, where run top-r9 met. Not adopted; run top-r9's sign-off will show the routed figure of these enables. |
 | tile abstract (`make abstract-check`) | run top-r5: views up to 171.5 ps better than flat timing | The views are characterised at realistic edges since run top-r6; not checked since. |
 | release 1.0 (`signoff run --release`, `make handoff`) | tile: SIGNOFF PASS with `--release` (run top-r9, commit f6025be); top: not run | Run top-r9 was started as a release candidate, but `signoff` refuses `--release` together with `--record`, so a release takes a recording run and then a release run (see Commands). The top has not passed sign-off on the present flow, and `make handoff` has not yet built its views from a run on the present constraints. |
 | insertion delay (plan, not a sign-off check) | 838.6 ps at SS in run top-r8 (919.9 in run top-r7) against about 450 | The trunk reaches the root at about 375 ps, and the lane counters, the stream banks and the tiles (through their own 249 ps) all come in near 830 ps. A shallower tile tree (143 ps) was tried and not adopted: it failed shift-mode hold at the tile's beat inputs, and the tiles no longer set the latest arrival. |
