@@ -72,6 +72,10 @@ source [file join [file dirname $::env(TOP_FLOW_SDC)] hold_cells.tcl]
 set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 fix_hold_at Routed [hold_endpoints 0] $hold_cells 0 {}
 eco_summary repaired
+# The setup misses that remain are not repaired here; their worst endpoints and path go into the log, to be read
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 40 -format end -digits 1
+report_checks -path_delay max -fields {slew cap fanout input_pins} -digits 1
 
 # Legalise only the new and resized cells
 # Cells that the edits left alone are locked, so that legalising does not move them and break their wires.
@@ -289,4 +293,6 @@ check_placement -verbose
 # Result on wires extracted again
 extract_wires
 eco_summary after
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 40 -format end -digits 1
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
