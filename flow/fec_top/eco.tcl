@@ -67,6 +67,12 @@ foreach instance [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design_helper
+# Setup misses on the extracted wires
+# Run top-r9's routed database missed setup by up to 97.4 ps, on the deinterleave paths into the tiles behind
+# weak drivers of the flag fanout nets (a BUFx5 driving 35 loads, 58.9 fF, 237 ps of slew at SS). The repair sizes
+# and buffers them as the global-route stage does, before the hold cells, whose sizing counts the setup they cost.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -max_iterations 300 -verbose
+eco_summary "setup repaired"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source [file join [file dirname $::env(TOP_FLOW_SDC)] hold_cells.tcl]
 set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
