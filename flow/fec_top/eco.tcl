@@ -183,6 +183,51 @@ if { [dict size $bins] } {
 }
 utl::info FLW 756 "ECO: $neighbours kept nets cross a new or changed cell on M1 or M2"
 
+# Kept nets beside new cells
+# Run top-r9's ECO routing stopped in its third pass with DRT-1231 (no access point) on the scan enable pin of a
+# beat register whose net it had not been asked to route: once the router rips up a kept wire there, it needs an
+# access point at that net's pins, and a new or resized neighbour can leave the pin none. The signal nets of every
+# cell within 1 um of a new, moved or resized cell along its row, or one row above or below it, are routed again.
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach_x [expr { round(1.0 * $unit) }]
+set reach_y [expr { round(0.27 * $unit) }]
+proc beside_cells {box bins reach_x reach_y} {
+  set x_low [expr { [$box xMin] - $reach_x }]
+  set x_high [expr { [$box xMax] + $reach_x }]
+  set y_low [expr { [$box yMin] - $reach_y }]
+  set y_high [expr { [$box yMax] + $reach_y }]
+  for { set bin_x [expr { $x_low / 5000 }] } { $bin_x <= $x_high / 5000 } { incr bin_x } {
+    for { set bin_y [expr { $y_low / 5000 }] } { $bin_y <= $y_high / 5000 } { incr bin_y } {
+      if { ![dict exists $bins "$bin_x $bin_y"] } {
+        continue
+      }
+      foreach cell [dict get $bins "$bin_x $bin_y"] {
+        lassign $cell cell_x_low cell_y_low cell_x_high cell_y_high
+        if { $x_low <= $cell_x_high && $x_high >= $cell_x_low && $y_low <= $cell_y_high && $y_high >= $cell_y_low } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set beside 0
+if { [dict size $bins] } {
+  foreach instance [$block getInsts] {
+    if { ![beside_cells [$instance getBBox] $bins $reach_x $reach_y] } {
+      continue
+    }
+    foreach term [$instance getITerms] {
+      set net [$term getNet]
+      if { $net != "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]] } {
+        dict set touched [$net getName] $net
+        incr beside
+      }
+    }
+  }
+}
+utl::info FLW 748 "ECO: $beside kept nets have a pin on a cell beside a new or changed cell"
+
 # Nets that the route stage left in violation
 # The detailed router's last passes on run top-r9 held one M2 short between two signal nets for passes 16 to 21
 # and beyond. Kept nets keep no guides below, so such a violation would stay. The signal nets that the route
