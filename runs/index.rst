@@ -164,12 +164,15 @@ file.
      - both
      - ``make signoff`` from a clean checkout of f6025be; tile SIGNOFF PASS with ``--release``; top through
        global route, then detailed routing from the saved global-route database, stopped after pass 17 (one
-       M2 short, 4 h 36 min); ECO stage started; beat gate trials A to J
+       M2 short, 4 h 36 min); beat gate trials A to J; ECO stage stopped in its routing (DRT-1231, twice);
+       final stage and sign-off (``--record``, commit 5a38a2d) on the route stage's database: SIGNOFF FAIL,
+       23 passed, routing and LVS failed on the short, slack, clocks, electrical and ir open
      - -36.1 (tree), +0.8 (global route), -29.6 (flat timing at global route, placement estimates), -97.4
-       (routed, extracted, before ECO) and -79.9 (after its repair)
-     - -346 (tree)
-     - +0.8 (tree), -14.3 (flat timing at FF), -72.2 (routed, before ECO), +0.1 (after its repair)
+       (sign-off, SS); the ECO reached -2.6 after its setup repair and -33.4 after its hold cells, unrouted
+     - -346 (tree), -6,915 (sign-off, SS)
+     - +0.8 (tree), -14.3 (flat timing at FF), -72.2 (sign-off, SS), -72.8 (sign-off, shift at SS); +0.1 in
+       the ECO, unrouted
      - 0
-     - 1 (router, after pass 17)
-     - not recorded
+     - 1 (router, after pass 17; sign-off routing and LVS: the same M2 short), DRC 0
+     - 9,737.8 (top, sign-off)
      - top-r9-clean-checkout.rst

@@ -15,16 +15,16 @@ fec_tile,timed_endpoints,11280
 fec_tile,wire_length_um,73266.9
 fec_top,bench_latency_cycles,6
 fec_top,bench_stream_gbps,3712
-fec_top,cell_area_um2,9459.94
+fec_top,cell_area_um2,9737.84
 fec_top,core_area_um2,157676
 fec_top,die_area_um2,160000
 fec_top,excepted_endpoints,22
 fec_top,exceptions,11
-fec_top,hold_slack_ns,-0.12575
+fec_top,hold_slack_ns,-0.072811
 fec_top,max_delays_ns,0.888889
 fec_top,period_ns,0.888889
-fec_top,power_mw,115.434
-fec_top,setup_slack_ns,-0.144962
-fec_top,synth_cells,42504
-fec_top,timed_endpoints,93602
-fec_top,wire_length_um,1.24747e+06
+fec_top,power_mw,121.87
+fec_top,setup_slack_ns,-0.097424
+fec_top,synth_cells,42123
+fec_top,timed_endpoints,93826
+fec_top,wire_length_um,1.36113e+06

@@ -433,32 +433,132 @@ The ECO stage, started again at 11:11 UTC, on the routed database's extracted wi
     1,851 nets routed again, NDR cleared on 436 kept nets
 
 Its detailed routing of those nets counted 22,441 violations after its first pass (17 minutes, 38.1 GB at peak)
-and 1,477 after its second, and it was still routing when this record was written. The setup paths behind -97.4 and -79.9 ps and the 34
-slew misses that repair left were not read.
+and 1,477 after its second, and it was stopped at the end of that session, during its third pass.
+
+The next session started the stage again three times, each from the routed database and on the same fifteen
+threads:
+
+1. With the setup misses written to the log (commit 76d95ff). After the hold cells, setup stood at -79.9 ps with
+   a total of -5,591.9 ps, nearly all of it on the deinterleave paths into tiles 0 and 1. The worst starts at
+   module 4's flag copy ``u_beat_in.module_slice[4].flag_copy[1].held`` and runs through a BUFx5
+   (``place24651``) that drives 35 loads (58.9 fF, 237.5 ps of slew at SS) and a NOR2x1 with 158 ps of slew to
+   ``u_tile1/in_data[139]``::
+
+       u_tile1/in_data[139]            -79.9 ps
+       u_tile1/in_data[132]            -77.0 ps
+       u_tile1/in_data[130]            -71.2 ps
+       u_counters.lane[117].hits[0]    -56.4 ps
+       u_tile0/in_data[255]            -54.9 ps
+       u_beat_in.module_slice[2].slice_data[357]   -43.7 ps
+       u_axi.state[1]                   -2.2 ps (core_clk to axi_clk, through three HB4 hold cells)
+
+   The stock repair sizes such drivers, so this start was stopped in its routing and the stage given a setup
+   repair on the extracted wires ahead of its hold cells (commit 453d61a).
+2. With that repair: 272 endpoints found, 205 cells resized (26 up, 179 to a faster Vt), one pin swap and no
+   buffer, setup -97.4 to -2.6 ps on the parasitics that the resizer then holds (a resized driver's net is
+   extracted again only after routing). The hold cells that followed took setup back to -33.4 ps, total
+   -72.3 ps, on four CSR registers::
+
+       ECO setup repaired: 34 slew and 0 capacitance misses, setup WNS -2.6 ps, hold WNS -72.2 ps
+       ECO repaired:       34 slew and 0 capacitance misses, setup WNS -33.4 ps, hold WNS 0.1 ps
+       u_csr.irq_status[2]     -33.4 ps   (HB4 and HB3 at its D pin, 194 ps)
+       u_csr.request_delay[0]  -12.0 ps
+       u_csr.irq_enable[0]     -10.0 ps
+       u_csr.fec_on             -8.0 ps
+       five beat clock gate enables of modules 0 and 2, -2.6 to -0.1 ps
+
+   At ``u_csr.irq_status[2]`` the two hold cells take 194 ps on the setup path, against the 132 ps that
+   ``hold_cells.tcl`` charged them from its one sample endpoint, so the sample misjudges the setup cost at an
+   endpoint whose data arrives with another slew. The routing of its 2,611 nets (1,542 of them kept nets over new
+   cells) stopped in its third pass, 12 minutes in, with DRT-1231 (no access point) on
+   ``u_beat_in.module_slice[2].slice_data[342]/SE``, a pin of a net that it had not been asked to route, a
+   stop that the sign-off command's closing notes (section asap7, at 20,000 cells and more) describe.
+3. With the signal nets of every cell within 1 um of a new or changed cell routed again too (commit 5a38a2d,
+   7,942 more nets, 10,552 in all): the first pass took 29 minutes (62,152 violations), the second 31 minutes
+   (6,013), and the third stopped 11 minutes in with DRT-1231 on ``u_stream.tile[3].data[319]/SI``, another
+   pin of a kept net, this one not beside a new cell.
+
+Both stops came in the third pass, whose workers rip up every net in their windows: a kept net there has no
+guides and its pins have no access point, so the router stops as soon as it must route one again. Routing the
+nets beside the new cells does not reach them, since the windows cover any kept net near a violation. The same
+notes (sections asap7 at size, and ECOs) give two ways out: route every net again on its guides (about four and a
+half hours here), or route the changed nets in a session where every other net is special, with its shapes as
+special wires, and splice the result back. Neither fitted in this session, and the ECO stage has not finished on a
+top database.
+
+Final stage and sign-off on the route stage's database
+======================================================
+
+With the ECO out of reach in this session, the final stage (fill, final report, GDS with the tiles' own) ran by
+hand on the route stage's database, with the flow's ``do-finish do-gds`` on fifteen threads (12 minutes), and
+without writing the final stamp, so the build folder still holds no ECO or final stage of its own. Sign-off then
+ran with ``--record`` (``signoff run signoff/fec_top.toml --record -j 12`` on CPUs 0 to 13, 74 minutes, commit
+5a38a2d)::
+
+    SIGNOFF FAIL fec_top (not signed off): 23 passed; failed: routing, lvs;
+                 open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  size, design, structure, equiv, placement, bench, crossings, coverage, gatesim, rtl, mutants,
+          parasitics, corners, macros, power, grid, drc (3 of 3), exceptions, constrained, sdc, levels, goals
+    FAIL  routing  rules/Short/M2: net36991 and net4098 at (344.196, 20.907) um
+    FAIL  lvs      6 of 7: 1 short, net36991 to net4098
+    OPEN  slack    31 of 45: setup -97.4 ps at SS, u_beat_in.module_slice[5].flag_copy[0].held to
+                   u_tile0/in_data[421], 287 of 25,355 endpoints, -6.915 ns in all;
+                   hold -72.2 ps at SS (25 endpoints), -64.7 ps at TT (40), -59.1 ps at FF (153), from
+                   u_axi.request_wdata[1] to u_csr.counter_clear; shift: hold -72.8 ps at SS (68),
+                   output hold at axi_arready -5.9 ps at SS and -49.1 ps at TT
+    OPEN  clocks   14 of 21: port registers up to 67.5 ps from the mean at SS (505 of 7,897 over 44.4 ps) and
+                   50.0 ps at TT (7 over), at u_beat_in.module_slice[2].slice_data[117]; clock slew 70.2 ps at
+                   TT at u_seq.clock_enable_copy[0].held (4 of 10,522 pins over 60 ps)
+    OPEN  electrical  10 of 19: slew 36 pins over 0.32 ns at SS (31 at TT, 34 at FF), worst 0.404 ns at
+                   u_counters.lane[88].u_clock_gate.u_icg/SE
+    OPEN  ir       2 of 3: VDD 2.22% (15.5 mV) at core_clock_root (350.784, 45.63) um, against 2.1%
+
+    figures: synth_cells 42,123, cell_area 9,737.8 um2, core_area 157,676 um2, wire 1,361,130 um,
+             power 121.87 mW, setup -0.097424 ns, hold -0.072811 ns, 93,826 timed endpoints
+
+The drop of the other rails, from sign-off's own logs (``ir/NET.log``): VDD_FEC 1.92% (13.4 mV), VSS 1.67%
+(11.7 mV). With the tile's own 0.185%, VDD_FEC totals 2.11% at workload power against the 2.4% that the 3% at
+1.25 times peak power leaves. The grid of commit 0f590b6 is thus seen on a routed top for the first time, and it
+takes VDD_FEC from 2.28% (run top-r5) to 1.92% and VSS from 1.98% to 1.67%. VDD's worst point moved from the beat
+clock leaves (2.15% in run top-r5) to the root of the designed ``core_clk`` tree, where its big buffers sit
+together; that cause has not been read further.
+
+Every figure here describes the route stage's database, so the slack and the slew are those that the ECO had
+repaired on its way (setup -97.4 to -33.4 ps, hold -72.2 to +0.1 ps, slew 36 to 34 misses, before routing). The
+one short is the router's last violation, which the ECO routes again. The clock figures are new: the tree stage
+read 39.8 ps of spread and 78.7 ps of slew at SS on estimated wires, and on extracted wires the spread is 67.5 ps
+at SS. In the same sign-off the last stage of the ``axi_clk`` balancing delay, a BUFx2 driving 28.5 fF, shows
+233 ps of slew at SS on the hold path of ``u_axi.core_accepting``; the clocks check names other pins as its worst
+at TT, and why it does not count that stage has not been read.
+
+``runs/signoff.csv`` is renewed from this run (the ``fec_tile`` rows are those of its earlier record). The layout
+picture of this database is ``runs/img/fec_top_r9_final.png``.
 
 Not run
 =======
 
-- The ECO stage did not finish, so the final stage, the top's sign-off, the own checks on its final netlist,
-  ``make handoff`` and ``make abstract-check`` did not run, and this run gives no sign-off figures for the top.
+- The ECO stage did not finish on any of its five starts, so no ECO or final stamp was written, and the top's
+  sign-off read the route stage's database with fill. The ECO's figures above are on the parasitics it held
+  before its routing, not extracted again.
 - The tile's sign-off ran with ``--release`` only; its figures lie within 2% of the committed record, so the
   record was not renewed.
 - Trials G to J were judged on placement estimates at the tree stage; only trials I and J reached global route.
+- The own checks, ``make handoff`` and ``make abstract-check`` on this run's final database: see the section
+  below for what finished before the session ended.
 
 Next
 ====
 
-- From this run's routed database (``5_route_routed.odb``, kept in the build folder with its stamps): read the setup
-  paths and slew misses of the routed database on extracted wires, and the ECO's routing of its 1,851 nets, which
-  routes every net that crosses a new cell on M1 or M2. Then ``make top-final`` and ``signoff run
-  signoff/fec_top.toml --record`` and the own checks. If the build folder is gone, the whole run takes about eight
-  hours from a clean checkout, four and a half of them in the top's detailed routing.
-- A release: ``make signoff SIGNOFF_ARGS=--record``, commit ``runs/signoff.csv``, then ``make signoff
-  SIGNOFF_ARGS=--release`` at that commit (the layout stages are then up to date).
-- Beat gate enables: trial J's hook (flags beside their pins, the ``phy_valid`` buffers out) met every enable at
-  the tree stage but missed by -23.6 ps after global route, where run top-r9 met. Placing the registers under the
-  pins (trial I) removes the lead but not the route. Run top-r9's sign-off will show where the enables stand on
-  extracted wires; the lead of a gate over registers spread along the band is the cause left to fix.
-- Clock slew at the tile gates' enable registers (78.7 ps at SS at the tree stage, 76.0 ps in trial J): they hang
-  on the tile branches' long nets, and sign-off limits clock slew at 60 ps at TT. The ``axi_clk`` balancing
-  delay's last BUFx2 (259 ps of slew at SS in trials I and J) needs a larger cell.
+- The ECO's routing: route the changed nets in a session where every other net is special with its shapes as
+  special wires, and splice the result back, or route every net again on its guides (about four and a half hours
+  on fifteen threads). Bound the ECO's detailed route with an end iteration as the route stage does.
+- ``hold_cells.tcl``: check each endpoint's setup slack after its chain is inserted, and step down to a shorter
+  chain where the sample's cost was too low (``u_csr.irq_status[2]``: 132 ps charged, 194 ps taken).
+- Setup into tiles 0 and 1: the flag copies' fanout buffers (BUFx5 on 35 loads) need sizing before routing, so
+  that the route stage's database does not carry -97 ps; the ECO's repair showed that sizing alone reaches -2.6 ps.
+- Clocks: trace the port spread on extracted wires (67.5 ps at SS against 39.8 ps on estimates), the tile gate
+  enable registers' slew (70.2 ps at TT), and the ``axi_clk`` balancing delay's last BUFx2 (233 ps at SS).
+- VDD: spread the ``core_clk`` root's buffers or strengthen the mesh under them (2.22% against 2.1%).
+- Slew: the scan enable nets of the lane counters' clock gates (0.404 ns).
+- A release: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, commit ``runs/signoff.csv``, then ``make
+  signoff SIGNOFF_ARGS=--release`` at that commit.

@@ -8,34 +8,43 @@ sit on the switchable rail VDD_FEC. The always-on top (`fec_top`) registers the 
 every tile output, counts corrected symbols on each of the 128 lanes, sequences the tile power and serves its CSRs
 over AXI4-Lite.
 
-![fec_tile after routing](runs/img/fec_tile_final.png)
+![fec_top of run top-r9 after routing, not signed off](runs/img/fec_top_r9_final.png)
 
-**The design is not signed off.** `fec_tile` passes sign-off with the release bars (`signoff run --release`, run
-top-r9, from a clean checkout of commit f6025be); `fec_top` does not yet. The open items are listed below and in
-`signoff/pending`, each with its figure, and the runs are recorded in `runs/`. The top's recorded sign-off figures
-in the table are still those of run top-r5. Run top-r9 built both levels from a clean checkout with the present
-flow; its top passed global route with no overflow and +0.8 ps of setup on estimated wires, and its detailed
-routing, now stopped after pass 17, ended with one M2 short in 4 h 36 min on 15 threads. On the routed database's
-extracted wires the ECO stage found setup at -97.4 ps and hold at -72.2 ps, repaired hold to +0.1 ps and setup
-to -79.9 ps (paths not yet read), and was still routing its 1,851 changed nets again when this was written
-(22,441 violations after the first pass, 1,477 after the second). The top's sign-off has not run on it.
+*`fec_top` of run top-r9 (800 x 200 um, the eight tiles in the middle row), from the route stage's database with
+fill, as its sign-off read it. It is not a release.*
+
+**The design is not signed off, and release 1.0 has not been made.** `fec_tile` passes sign-off with the release
+bars (`signoff run --release`, run top-r9, from a clean checkout of commit f6025be). `fec_top` gave SIGNOFF FAIL in
+run top-r9 (commit 5a38a2d, `signoff run signoff/fec_top.toml --record`): 23 checks passed, DRC and the grid among
+them; routing and LVS failed on one M2 short, and slack, clocks, electrical and ir are open (on the pending list). That sign-off read the route stage's database,
+because the routed ECO stage, which repairs setup, hold and slew on the extracted wires and routes the changed nets
+again, stopped twice in the third pass of its routing with DRT-1231 (a pin without an access point on a net it
+had not been asked to route). Before its routing stopped, the ECO had taken setup from -97.4 to -33.4 ps and hold
+from -72.2 to +0.1 ps on the parasitics it held. Each open item is listed below and in `signoff/pending` with its
+figure and cause, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
+Figures of `fec_top` are from the sign-off of run top-r9 at commit 5a38a2d unless the run column says otherwise;
+those of `fec_tile` are from its `--release` sign-off in run top-r9 at commit f6025be.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.889 ps) | tile: setup +10.7 ps at SS, hold +11.0 ps at FF, extracted; top: setup -145.0 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF, extracted (open) | top-r9 (tile), top-r5 (top) |
-| latency, module beat to stream | at most 8 cycles, fixed | 6 (`FIGURE latency_cycles`) | bench `+test=sustained` |
+| core clock | 1.125 GHz (888.889 ps) | tile: setup +10.7 ps at SS, hold +11.0 ps at FF; top: setup -97.4 ps at SS (287 endpoints), hold -72.2 ps at SS and -59.1 ps at FF (open) | top-r9 |
+| latency, module beat to stream | at most 8 cycles, fixed | 6 (`FIGURE latency_cycles`) | bench `+test=sustained`, top-r9 sign-off |
 | stream payload rate, beats on 8 of 9 cycles | at least 3,711 Gb/s | 3,711.9995 Gb/s (3712 as sign-off rounds it) | bench `+test=sustained` |
 | tile size | 18,500 cells at most (about twice the synthesis count) | 9,237 cells at synthesis, 10,915 placed and routed (`LANES` = 2) | top-r6 |
-| top's own size | 85,000 cells at most (about twice the synthesis count) | 42,123 cells at synthesis (about 9,400 of them inverters behind QN-only flops); run top-r5 routed 65,424 instances | top-r7, top-r5 |
+| top's own size | 85,000 cells at most (about twice the synthesis count) | 42,123 cells at synthesis; sign-off's size check passes | top-r9 |
 | tile outline and starting utilization | 1:2, 54% | 40.014 x 80.028 um, 53.6% | tile-r1 |
 | channels between tiles | at most 10 um | 9.954 um | top-r1 |
 | SLVT share | at most 25% per level | tile 0% of 10,864 routed instances (run tile-r4); top 3.98% of 65,424 routed | tile-r4, top-r5 |
 | static IR drop, tile share | 0.3% | 0.185% (1.29 mV, VDD) | top-r9 |
-| static IR drop, top share | 2.1% on VDD and VDD_FEC | 2.15% on VDD and 2.28% on VDD_FEC (both open), 1.98% on VSS | top-r5 |
+| static IR drop, top share | 2.1% on VDD and VDD_FEC | VDD 2.22% at the `core_clk` root (open), VDD_FEC 1.92%, VSS 1.67%; VDD_FEC with the tile's share 2.11% against 2.4% | top-r9 |
+| clock spread at the port registers | 44.4 ps from the mean | 67.5 ps at SS (505 of 7,897 over), 50.0 ps at TT, FF within (open) | top-r9 |
+| clock slew | 60 ps at TT | 70.2 ps at a tile gate's enable register, 4 pins over (open) | top-r9 |
+| slew | 0.32 ns | 36 pins over at SS, worst 0.404 ns on the lane counters' clock gate scan enables (open) | top-r9 |
 | tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | top-r9 |
-| top routing and GDS | routed in all three modes | run top-r5: routed with no detailed-route violation (1,247,468 um) and a GDS, sign-off routing, DRC and traced LVS pass; run top-r7: routed with no detailed-route violation (1,335,019 um), GDS, and sign-off DRC, traced LVS, routing and grid checks pass on the new grid | top-r5, top-r7 |
+| top routing, DRC and LVS | routed in all three modes, no violation | one M2 short left by the router after its 17 passes (1,361,126 um of wire); sign-off DRC passes, LVS fails on that short (open) | top-r9 |
 | clamps on every tile output | exit criterion 2 | every tile output clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r5, CI step `clamps` |
 | power cycle with tile outputs unknown | exit criterion 3 | passes on the routed top's netlists of runs top-r4 and top-r5 once the bench no longer uses Icarus's `$isunknown` on concatenations (see the records); `tests/reset_x` passes | top-r4, top-r5 |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI at commit a97f2a8, top-r6 (tile) |
@@ -45,17 +54,17 @@ to -79.9 ps (paths not yet read), and was still routing its 1,851 changed nets a
 
 | item | figure | cause and state |
 |---|---|---|
-| top setup and hold (`fec_top:slack`) | run top-r5 sign-off: setup -145.0 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7 sign-off (728 clock nets without parasitics): setup -97.3 ps, hold -191.2 ps; run top-r8 tree stage: setup -32.2 ps at SS (TNS -151 ps), hold -3.2 ps at FF, and -5.7 ps of setup after global route; run top-r9 (clean checkout) tree stage: setup -36.1 ps at SS, hold +0.8 ps at FF, and +0.8 ps of setup after global route | The PHY window is met at the tree stage by endpoint delay cells sized at SS and FF, which replaced the stock hold repair there (it counted its buffers' setup cost at FF and left two HB4 where one was needed). What is left at the tree stage are the beat clock gates' enables (see below). Not yet signed off. |
-| top clocks (`fec_top:clocks`) | run top-r5: port registers up to 86 ps from the mean (limit 44), clock slew 69.2 ps (limit 60); run top-r7 sign-off: 99.3 ps, counted without the tree's wires | Run top-r8's tree stage: 35.1 ps at SS, 32.7 ps at FF, none over, 52.7 ps of slew, on estimated wires. Run top-r9's: 39.8 and 36.2 ps, none over, 78.7 ps of slew at SS at a tile gate's enable register, which hangs on the west tile branch. |
-| clock tree net names | run top-r7 sign-off: 728 nets without parasitics, netlist refused by Yosys | The tree script named each net after its buffer, which SPEF cannot tell apart. Fixed since run top-r8; the fix is seen only once a run with it is signed off (run top-r8's build folder was lost before its sign-off, run top-r9 carries the fix). |
-| top slew (`fec_top:electrical`) | run top-r5: 73 pins over 0.32 ns at SS, worst 0.395 ns; run top-r7 sign-off: 42 pins, worst 0.357 ns | Repair at global route aims 30% under the limit since run top-r8 (367 misses found, 704 buffers). |
-| routed ECO stage (`make top-eco`) | run top-r7: its detailed route reached 2,103,729 violations at 30% of the first pass and was stopped; tile trial of the present script: 91 nets routed again, 0 violations in four passes; run top-r9: 1,851 nets routed again (1,169 of them kept nets over new cells), 22,441 violations after the first pass and 1,477 after the second | Extraction rewrote every wire in place, every net kept its guides, kept clock wires carried a double-spacing rule that the incremental route flagged against the rails, and kept wires ran over new cells' pins. All four are handled, and the ECO routes only when a net changed. It has not yet finished on a top database: on run top-r9 it first stopped on an unexported variable (fixed in commit d108f08), and its second start was still routing when this was written. |
-| top static drop (`fec_top:ir`) | run top-r5: VDD_FEC 2.28%, VDD 2.15% (limit 2.1%) | The new grid read 1.83% and 1.53% on run top-r5's database. Run top-r7's sign-off passed DRC, LVS and the grid checks on it, but could not compute its drop, since the power check failed on the netlist. |
-| flat timing (`scripts/flat_timing.tcl`) | run top-r5: setup -180.7 ps at SS, hold -125.8 ps at SS and -117.6 ps at FF; run top-r7 at global route (estimates): setup -148.7 ps at SS, hold -129.8 ps at FF; run top-r8 at global route (estimates): setup -36.2 ps at SS, hold -17.7 ps at FF, into the tiles -18.6 ps | Slew limits at the tile pins and no tile hold buffers on the beat inputs since run top-r6; the new tree and the endpoint hold cells since run top-r8. Run top-r9 at global route (placement estimates): setup -29.6 ps at SS (a beat gate's enable), hold -14.3 ps at FF (a PHY input) and -18.5 ps in shift (`axi_arready`). The mean that its port budgets count from includes the tiles' registers, but lies within 2.7 ps of the top's own mean (probe in run top-r9), so that is not the cause. |
-| beat clock gate enables (part of `fec_top:slack`) | run top-r9 tree stage: -36.1 ps at SS, 21 of 64 gates below zero; a gate's clock pin leads its registers by 131.9 ps on average | Each gate's 64 registers lie over 150 to 220 um of the south band, near the tiles that read them. Four tree trials on that placement were worse: gates driving their own leaf buffers (three sizes, -82.2 to -101.7 ps) and four copies of each gate (-59.3 ps, with new hold misses). Placing each module's registers (and then also its flag registers) under its own pins, as the plan draws them, cut the spread at the port registers to 15 ps at SS but left the enables at -52.5 to -83.1 ps in three more trials (run top-r9's record). In the last of them (G), module 0's enable net runs 130 um east to the module's status flag register, which stayed where the placer put it, and back to the gates beside the pin (270 ps from the port against 78 ps on module 3). A trial with that register beside the pin too (H) kept the detour, because the net's buffers come from timing-driven global placement, before the hook that moves the registers, and stay where the old loads were; its tree stage ended at -55.4 ps (a CSR path between two taps of the tree) with 42.5 ps of clock slew. Trial I also took those buffers out in the hook: every enable met at its tree stage (worst setup -20.3 ps, on a reset copy to a tile gate's enable register), but its global route needed 25% more wire and 88 minutes to clear its overflow and then stopped with a router error (GRT-0183), since the deinterleave wires now run from the pins to the tiles. Not adopted. Trial J took out only those buffers and put the flags beside the pins, with the placer's own register placement: every enable met at its tree stage (-15.8 ps worst, elsewhere), but after global route its repair ended at -23.6 ps on a beat gate's enable, where run top-r9 met. Not adopted; run top-r9's sign-off will show the routed figure of these enables. |
-| tile abstract (`make abstract-check`) | run top-r5: views up to 171.5 ps better than flat timing | The views are characterised at realistic edges since run top-r6; not checked since. |
-| release 1.0 (`signoff run --release`, `make handoff`) | tile: SIGNOFF PASS with `--release` (run top-r9, commit f6025be); top: not run | Run top-r9 was started as a release candidate, but `signoff` refuses `--release` together with `--record`, so a release takes a recording run and then a release run (see Commands). The top has not passed sign-off on the present flow, and `make handoff` has not yet built its views from a run on the present constraints. |
-| insertion delay (plan, not a sign-off check) | 838.6 ps at SS in run top-r8 (919.9 in run top-r7) against about 450 | The trunk reaches the root at about 375 ps, and the lane counters, the stream banks and the tiles (through their own 249 ps) all come in near 830 ps. A shallower tile tree (143 ps) was tried and not adopted: it failed shift-mode hold at the tile's beat inputs, and the tiles no longer set the latest arrival. |
+| routed ECO stage (`make top-eco`) | run top-r9: stopped twice in the third pass of its incremental routing with DRT-1231, on `u_beat_in.module_slice[2].slice_data[342]/SE` (2,611 nets routed again) and on `u_stream.tile[3].data[319]/SI` (10,552 nets, with every net of a cell beside a new one) | The third pass rips up every net in its windows, and a kept net there has neither guides nor access points. Two ways remain: route every net again on its guides (about four and a half hours) or route the changed nets with every other net made special and splice the result back. Until then the top is signed off on the route stage's database, which carries the misses below. |
+| top setup and hold (`fec_top:slack`) | run top-r9 sign-off: setup -97.4 ps at SS (287 endpoints), hold -72.2 ps at SS, -59.1 ps at FF (153 endpoints), -72.8 ps in shift, `axi_arready` -49.1 ps in shift at TT | The setup misses run from the flag copies through weak fanout buffers (a BUFx5 driving 35 loads with 237 ps of slew) into tiles 0 and 1; the ECO's setup repair sized them to -2.6 ps. The hold misses are those the ECO's 246 delay cells met (+0.1 ps); its cells then cost -33.4 ps of setup at `u_csr.irq_status[2]`, since `hold_cells.tcl` judges a cell's setup cost from one sample endpoint (132 ps charged, 194 ps there). |
+| top clocks (`fec_top:clocks`) | run top-r9 sign-off: port registers up to 67.5 ps from the mean at SS (505 over 44.4 ps), 50.0 ps at TT; clock slew 70.2 ps at TT (4 pins) | The tree stage read 39.8 ps and 78.7 ps of slew at SS on estimated wires; the spread's rise on extracted wires has not been traced. The slew sits at the tile gates' enable registers on the west tile branch. |
+| top slew (`fec_top:electrical`) | run top-r9 sign-off: 36 pins over 0.32 ns at SS, worst 0.404 ns | The worst are the scan enable pins of the lane counters' clock gates. The ECO's repair on extracted wires left 34 misses (not read) and did not finish. |
+| top static drop (`fec_top:ir`) | run top-r9 sign-off: VDD 2.22% (limit 2.1%) | The worst point is at the `core_clk` tree's root near (350.8, 45.6) um; VDD_FEC (1.92%) and VSS (1.67%) pass on the new grid. Why the drop gathers at the root has not been read. |
+| top routing and LVS (`fec_top:routing`, `fec_top:lvs`) | run top-r9 sign-off: one M2 short, net36991 to net4098 | The M2 short that the router left after its last pass; the ECO routes those nets again, but did not finish. |
+| flat timing (`scripts/flat_timing.tcl`) | run top-r9 at global route (estimates): setup -29.6 ps at SS, hold -14.3 ps at FF and -18.5 ps in shift | See the own-check results of run top-r9 in its record. |
+| beat clock gate enables (part of `fec_top:slack`) | run top-r9 tree stage: -36.1 ps at SS, 21 of 64 gates below zero | Each gate leads its registers, spread along the south band, by 132 ps on average. Trials E to J placed registers or flags under their pins; trial I met every enable but took 25% more wire and stopped in global route (GRT-0183), trial J missed by -23.6 ps after global route. None adopted (run top-r9's record). Their slack on the extracted wires was not read from the sign-off. |
+| tile abstract (`make abstract-check`) | run top-r5: views up to 171.5 ps better than flat timing | The views are characterised at realistic edges since run top-r6, each corner in a session of its own and without a driving cell. |
+| release 1.0 (`signoff run --release`, `make handoff`) | tile: SIGNOFF PASS with `--release` (run top-r9, commit f6025be); top: SIGNOFF FAIL (run top-r9) | A release takes `make signoff SIGNOFF_ARGS=--record` from a clean checkout, a commit of `runs/signoff.csv` and `make signoff SIGNOFF_ARGS=--release` at that commit. It waits on the items above. |
+| insertion delay (plan, not a sign-off check) | 838.6 ps at SS in run top-r8, 826.4 ps in run top-r9's tree stage, against about 450 | The trunk reaches the root at about 375 ps, and the lane counters, the stream banks and the tiles (through their own 249 ps) all come in near 830 ps. |
 
 ## Outlines and RTL freeze
 
