@@ -8,9 +8,10 @@ cycles later. Software reaches it over AXI4-Lite on the west edge, where the blo
 for the switchable supply VDD_FEC and takes its test pins. Eight hardened ``fec_tile`` instances inside decode the
 codewords on VDD_FEC, and the rest of the block runs on the always-on VDD. The design is described in *Receive FEC
 adapter (fec_top)* and the ports and registers in *Interface*. These notes give what the team placing the block
-needs, with each figure taken from a named run. Run top-r5 built both levels with ``make signoff`` from a clean
-checkout, and unless stated otherwise the figures below are from it. The block is not signed off yet (see Open
-items).
+needs, with each figure taken from a named run. Run top-r9 built both levels from a clean checkout with the
+present flow, and its top's sign-off (commit 5a38a2d) read the route stage's database, since the routed ECO stage did
+not finish. Figures named for run top-r5 come from the last run whose every stage and own check finished, with
+``make signoff`` from a clean checkout. The block is not signed off yet (see Open items).
 
 Outline and pins
 ================
@@ -131,7 +132,10 @@ top-r5 was still constrained with the whole window as source latency, 0 ps early
 
 Each port budget counts from the mean arrival of its clock at the block's port registers, not from the clock pin.
 The constraints find that arrival with ``at_mean_arrival`` once the clock tree is built, and they place each port
-delay on the register nearest the mean. Sign-off measured these arrivals in run top-r5.
+delay on the register nearest the mean. Sign-off measured these arrivals in run top-r5. In run top-r9's sign-off
+the ``core_clk`` mean over the 7,897 port registers was 782.1 ps at SS and 584.3 ps at TT, with registers up to
+67.5 ps and 50.0 ps from it (505 and 7 over the 44.4 ps limit, which FF met); the other figures of the table were
+not read from that run.
 
 .. list-table::
    :header-rows: 1
@@ -328,42 +332,43 @@ top of it.
    * - level
      - net
      - budget at workload
-     - run top-r5 at workload
+     - run top-r9 at workload
      - at 1.25 x peak
      - worst at
    * - ``fec_tile``
      - VDD
      - 0.3%
-     - 0.156% (1.09 mV)
-     - 0.195% (1.36 mV)
-     - a clock buffer at (30.9, 31.1)
-   * - ``fec_tile``
-     - VSS
-     - 0.3%
-     - 0.157% (1.10 mV)
-     - 0.196% (1.37 mV)
-     - a clock buffer at (27.5, 7.0)
+     - 0.185% (1.29 mV)
+     - 0.231% (1.61 mV)
+     - not read
    * - ``fec_top``
      - VDD
      - 2.1%
-     - 2.152% (15.1 mV)
-     - 2.690% (18.8 mV)
-     - the beat registers' clock leaves near (392, 26)
+     - 2.22% (15.5 mV, open)
+     - 2.77% (19.4 mV)
+     - the ``core_clk`` tree's root near (350.8, 45.6)
    * - ``fec_top``
      - VDD_FEC
      - 2.1%
-     - 2.284% (16.0 mV)
-     - 2.855% (20.0 mV)
-     - ``u_tile7``
+     - 1.92% (13.4 mV)
+     - 2.39% (16.8 mV)
+     - not read
    * - ``fec_top``
      - VSS
      - 2.1%
-     - 1.980% (13.9 mV)
-     - 2.475% (17.3 mV)
-     - ``u_tile4``
+     - 1.67% (11.7 mV)
+     - 2.09% (14.6 mV)
+     - not read
 
-A tile's supply thus sees 2.44% at workload on VDD_FEC (3.05% at 1.25 times peak), over the 2.4% of the budget.
-The currents below come from sign-off's power of the workload run at TT, with the tiles' share on VDD_FEC.
+A tile's supply thus sees 2.11% at workload on VDD_FEC (2.63% at 1.25 times peak), within the 2.4% of the
+budget, on the grid of commit 0f590b6, which run top-r9 is the first to sign off on a routed top. VDD misses the
+top's 2.1% at the tree's root, for a cause not yet read; at 1.25 times peak it stays within the 3% of the whole
+path. The drops are sign-off's, on the route stage's database of run top-r9, and the 1.25
+times figures are those drops scaled by 1.25. In run top-r5, on the earlier grid, the drops were VDD 2.15%,
+VDD_FEC 2.28% and VSS 1.98%.
+
+The currents below come from sign-off's power of the workload run at TT in run top-r9 (121.87 mW), with each
+tile counted at the 8.389 mW of its own run on VDD_FEC and the rest on VDD, at 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -374,17 +379,17 @@ The currents below come from sign-off's power of the workload run at TT, with th
      - current at workload
      - current at 1.25 x peak
    * - VDD
-     - 51.6 mW
-     - 73.8 mA (3.5 mA per bump)
-     - 92.2 mA
+     - 54.8 mW
+     - 78.2 mA (3.7 mA per bump)
+     - 97.8 mA
    * - VDD_FEC
-     - 63.8 mW
-     - 91.1 mA (11.4 mA per bump)
-     - 113.9 mA
+     - 67.1 mW
+     - 95.9 mA (12.0 mA per bump)
+     - 119.8 mA
    * - VSS
-     - 115.4 mW
-     - 164.9 mA (5.7 mA per bump)
-     - 206.1 mA
+     - 121.9 mW
+     - 174.1 mA (6.0 mA per bump)
+     - 217.6 mA
 
 Tile abstract
 =============
@@ -532,51 +537,48 @@ Open items
 ==========
 
 The block is not signed off. ``fec_tile`` passes sign-off with the release bars in run top-r9 (a clean checkout
-of commit f6025be), and ``fec_top`` has not passed. The top's last recorded sign-off is that of run top-r5. Run
-top-r7 reached sign-off without being recorded and failed on a naming defect of its clock tree. Run top-r8 carried
-the fixes below but lost its build folder before its ECO, and run top-r9 rebuilt both levels from a clean checkout
-and was in the top's detailed routing when these notes were written. The README keeps the current list with each
-figure.
+of commit f6025be). ``fec_top`` gave SIGNOFF FAIL in run top-r9's sign-off (commit 5a38a2d), which read the route
+stage's database because the routed ECO stage stopped in its routing: 23 checks passed, DRC and the grid among
+them, routing and LVS failed on one M2 short, and slack, clocks, electrical and ir are open. The README keeps the
+current list with each figure.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - item
-     - state in run top-r5
-     - since then
+     - state in run top-r9's sign-off
+     - cause and what is known
+   * - routed ECO
+     - did not finish: its incremental routing stopped twice in its third pass with DRT-1231, on a pin of a net
+       it had not been asked to route
+     - the third pass rips up every net in its windows, and kept nets there have neither guides nor access
+       points. Before routing, the ECO had reached setup -2.6 ps (setup repair), then -33.4 ps and hold
+       +0.1 ps (hold cells), on the parasitics it held
    * - setup and hold of the top
-     - setup -145.0 ps at SS from ``phy_valid[7]`` through the OR of the eight ``phy_valid`` bits, hold -125.8 ps
-       at SS from each tile's clock enable register to the scan input of its relay register, and hold -117.6 ps
-       at FF on the AXI inputs
-     - all three causes removed. Each PHY input gets a delay cell chain sized at SS and FF, and at run top-r8's
-       tree stage every one meets hold at both corners by 10 ps. Setup is -5.7 ps at SS after global route, on
-       the enables of two beat clock gates. Run top-r9: -36.1 ps at the tree stage on the beat gates' enables,
-       +0.8 ps after global route, both on estimated wires
-   * - clock spread at the port registers
-     - up to 86 ps from the mean arrival at SS against 44 ps, and 69.2 ps of slew at the core reset synchroniser
-       at TT against 60 ps
-     - run top-r8's tree: 35.1 ps at SS, 32.7 ps at FF and 52.7 ps of slew on estimated wires, mean arrival
-       838.6 ps at SS. Run top-r9's tree: 39.8 ps at SS, 36.2 ps at FF, 78.7 ps of slew at SS at a tile gate's
-       enable register, latest registers at 826.4 ps at SS
+     - setup -97.4 ps at SS (287 endpoints); hold -72.2 ps at SS, -59.1 ps at FF, -72.8 ps in shift, and
+       ``axi_arready`` -49.1 ps in shift at TT
+     - setup: weak fanout buffers of the flag copies on the deinterleave paths into tiles 0 and 1. Hold: the
+       misses that the ECO's delay cells meet
+   * - clock spread at the port registers and clock slew
+     - 67.5 ps from the mean at SS (505 of 7,897 over 44.4 ps), 50.0 ps at TT; 70.2 ps of clock slew at TT at
+       a tile gate's enable register (4 pins over 60 ps)
+     - the tree stage read 39.8 ps and 78.7 ps at SS on estimated wires; the rise on extracted wires has not
+       been traced
    * - slew
-     - 73 pins over the limit at SS, worst 0.395 ns against 0.32 ns
-     - repair at global route aims 30% under the limit, and a routed ECO stage repairs what is left on extracted
-       wires (not yet finished on a top database)
+     - 36 pins over 0.32 ns at SS, worst 0.404 ns at the lane counters' clock gates' scan enables
+     - the ECO's repair left 34 misses on extracted wires, not read
    * - static drop
-     - VDD 2.15% and VDD_FEC 2.28% against 2.1% in the top, and 2.44% on VDD_FEC with the tile's share against
-       2.4%
-     - the new grid read 1.83% on VDD_FEC and 1.53% on VDD on run top-r5's database, and passed sign-off DRC,
-       LVS and the grid checks in run top-r7
-   * - flat timing
-     - setup -180.7 ps at SS on a deinterleave wire from module 7 to tile 0, hold -125.8 ps at SS and -117.6 ps
-       at FF
-     - slew limits at the tile pins, no tile hold buffers on the beat inputs. Run top-r9 at global route
-       (placement estimates): setup -29.6 ps at SS on a beat gate's enable, hold -14.3 ps at FF on a PHY input
-   * - tile abstract
-     - optimistic by up to 171.5 ps at SS against flat timing (see Tile abstract)
-     - views characterised at 100 ps edges and 60 ps at ``clk``
+     - VDD 2.22% against 2.1%; VDD_FEC 1.92% and VSS 1.67% pass, VDD_FEC with the tile's share 2.11%
+       against 2.4%
+     - VDD's worst point lies at the ``core_clk`` tree's root near (350.8, 45.6) um
+   * - routing and LVS
+     - one M2 short, net36991 to net4098, at (344.2, 20.9) um
+     - the detailed router's last violation after its 17 passes; the ECO routes those nets again
+   * - flat timing and tile abstract
+     - see the sections above; the checks on run top-r9's final database are in its record
+     - the tables above are from run top-r5 unless they say otherwise
    * - constraints
      - run top-r5 was constrained with the ``axi_clk`` window as source latency and with the tile's earlier
        ``in_valid`` budget, so ``make handoff`` refuses its views
-     - a hand-off needs a run built and signed off on the present constraints
+     - run top-r9 is built and signed off on the present constraints
