@@ -352,7 +352,7 @@ top of it.
      - 2.1%
      - 1.92% (13.4 mV)
      - 2.39% (16.8 mV)
-     - not read
+     - ``u_tile7``, at (524.5, 90.0)
    * - ``fec_top``
      - VSS
      - 2.1%

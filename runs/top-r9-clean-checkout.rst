@@ -531,6 +531,12 @@ at SS. In the same sign-off the last stage of the ``axi_clk`` balancing delay, a
 233 ps of slew at SS on the hold path of ``u_axi.core_accepting``; the clocks check names other pins as its worst
 at TT, and why it does not count that stage has not been read.
 
+``scripts/ir_maps.py`` drew the drop maps of this sign-off (and of the tile's); they are kept as
+``runs/img/ir_r9_VDD.png``, ``ir_r9_VDD_FEC.png``, ``ir_r9_VSS.png``, ``ir_r9_fec_tile_VDD.png`` and
+``ir_r9_fec_tile_VSS.png``, since the script's own names hold run top-r5's maps. The VDD map shows the drop along
+the south band under the tile row, greatest just south of tile 4 at the tree's root; the VDD_FEC map gives each
+tile the drop at its pin node, tile 7 the worst at (524.5, 90.0) um.
+
 ``runs/signoff.csv`` is renewed from this run (the ``fec_tile`` rows are those of its earlier record). The layout
 picture of this database is ``runs/img/fec_top_r9_final.png``.
 
