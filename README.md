@@ -16,12 +16,12 @@ fill, as its sign-off read it. It is not a release.*
 **The design is not signed off, and release 1.0 has not been made.** `fec_tile` passes sign-off with the release
 bars (`signoff run --release`, run top-r9, from a clean checkout of commit f6025be). `fec_top` gave SIGNOFF FAIL in
 run top-r9 (commit 5a38a2d, `signoff run signoff/fec_top.toml --record`): 23 checks passed, DRC and the grid among
-them; routing and LVS failed on one M2 short, and slack, clocks, electrical and ir are open (on the pending list). That sign-off read the route stage's database,
-because the routed ECO stage, which repairs setup, hold and slew on the extracted wires and routes the changed nets
-again, stopped twice in the third pass of its routing with DRT-1231 (a pin without an access point on a net it
-had not been asked to route). Before its routing stopped, the ECO had taken setup from -97.4 to -33.4 ps and hold
-from -72.2 to +0.1 ps on the parasitics it held. Each open item is listed below and in `signoff/pending` with its
-figure and cause, and the runs are recorded in `runs/`.
+them; routing and LVS failed on one M2 short, and slack, clocks, electrical and ir are open (on the pending list).
+That sign-off read the route stage's database, because the routed ECO stage, which repairs setup, hold and slew on
+the extracted wires and routes the changed nets again, stopped twice in the third pass of its routing with DRT-1231
+(a pin without an access point on a net it had not been asked to route). Before its routing stopped, the ECO had
+taken setup from -97.4 to -33.4 ps and hold from -72.2 to +0.1 ps on the parasitics it held. Each open item is
+listed below and in `signoff/pending` with its figure and cause, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -136,8 +136,10 @@ refuses `--release` together with `--record` (seen in run top-r9): `make signoff
 commit `runs/signoff.csv`, then `make signoff SIGNOFF_ARGS=--release` at that commit. The second finds every
 layout stage up to date, since only the record changed, and runs the sign-offs and the own checks again.
 
-`top-eco` repairs slew on the extracted wires of the routed top and routes the changed nets again. The hand-off
-views of both levels, with their manifest, and the check of the tile abstract against flat timing:
+`top-eco` repairs slew, setup and hold on the extracted wires of the routed top and routes the changed nets
+again; on run top-r9 its routing stopped with DRT-1231 (see Open items), so `make signoff` does not yet get past
+it on the top. The hand-off views of both levels, with their manifest, and the check of the tile abstract against
+flat timing:
 
     make handoff
     make abstract-check
