@@ -416,66 +416,82 @@ fails if any pin is more than 10 ps optimistic.
      - most optimistic pin, SS and FF
    * - ``in_data``
      - setup
-     - -85.0
-     - -180.7
-     - 295.8
-     - 204.3
-     - 171.5, 118.0
+     - -97.4
+     - -134.9
+     - 315.8
+     - 292.5
+     - 93.1, 55.0
    * - ``in_data``
      - hold
-     - 159.6
-     - 135.3
-     - 55.2
-     - 46.2
-     - 63.2, 26.2
+     - 194.7
+     - 158.8
+     - 88.9
+     - 62.0
+     - 46.8, 30.9
    * - ``in_valid``
      - setup
-     - 153.3
-     - 99.8
-     - 500.1
-     - 474.4
-     - 53.4, 25.8
+     - -9.0
+     - -28.3
+     - 407.8
+     - 395.6
+     - 32.0, 14.3
+   * - ``in_valid``
+     - hold
+     - 186.8
+     - 153.2
+     - 54.3
+     - 34.8
+     - 34.9, 22.2
    * - ``rst_n``
      - setup
-     - 127.9
-     - 84.0
-     - 427.6
-     - 396.0
-     - 53.0, 39.3
+     - 120.7
+     - 87.5
+     - 497.7
+     - 483.4
+     - 33.8, 17.9
    * - ``out_valid``
      - setup
-     - 68.1
-     - 17.2
-     - 356.8
-     - 337.6
-     - 75.7, 19.2
+     - -36.0
+     - -29.5
+     - 405.1
+     - 412.9
+     - -6.0, -7.7
    * - ``out_lane``
      - setup
-     - 7.4
-     - -29.4
-     - 404.7
-     - 390.1
-     - 94.6, 42.4
+     - -56.4
+     - -51.8
+     - 379.0
+     - 380.2
+     - -2.0, 4.1
+   * - ``out_lane``
+     - hold
+     - 243.0
+     - 214.5
+     - 123.7
+     - 106.5
+     - 56.9, 44.4
    * - ``out_data``
      - setup
-     - 395.6
-     - 345.9
-     - 616.4
-     - 598.2
-     - 50.8, 19.1
+     - 396.0
+     - 412.5
+     - 631.5
+     - 641.9
+     - 7.2, 1.7
    * - ``out_data``
      - hold
-     - 122.9
-     - 112.1
-     - 53.7
-     - 46.0
-     - 18.2, 11.6
+     - 156.5
+     - 123.7
+     - 62.3
+     - 42.9
+     - 38.0, 22.0
 
-The table gives the worst slack in ps over all eight tiles, from run top-r5. ``scan_in``, ``scan_en``,
-``tile_id`` and ``scan_out`` are constant in ``func`` and have no timed path in either view, and the check writes
-the other ports and every pin into its own tables. On run top-r5 the check fails. The abstract reads about 50 ps
-better than flat timing at SS and about 20 ps better at FF on nearly every port, and it hides the miss of
-``out_lane`` at SS.
+The table gives the worst slack in ps over all eight tiles, from run top-r9 (its sign-off's final netlists and
+parasitics, on the route stage's database). ``scan_in``, ``scan_en``, ``tile_id`` and ``scan_out`` are constant in
+``func`` and have no timed path in either view, and the check writes the other ports (``out_fixed`` and
+``out_poison`` too) and every pin into its own tables. On run top-r9 the check fails. Setup into the tiles reads
+12 to 38 ps better on the abstract than flat at the worst pin of each port, and hold into and out of the tiles 16
+to 36 ps better; setup out of the tiles reads 1 to 17 ps worse. On run top-r5, with views written at ideal edges,
+the abstract read about 50 ps better at SS and 20 ps better at FF on nearly every port, up to 171.5 ps.
 
 The abstract leaves out these effects, each of which was seen in run top-r5.
 
@@ -485,8 +501,8 @@ The abstract leaves out these effects, each of which was seen in run top-r5.
   the tile's hold cell takes 265 ps.
 * The on-chip variation inside the tile on paths through its pins. The setup and hold values fold the tile's
   input paths and clock tree into one constant, which the top's 5% derates do not reach.
-* The paths inside the tile and their hold margins, which only the tile's own sign-off times (setup +13.1 ps at SS
-  and hold +8.7 ps at FF, SIGNOFF PASS in run top-r6).
+* The paths inside the tile and their hold margins, which only the tile's own sign-off times (setup +10.7 ps at SS
+  and hold +11.0 ps at FF, SIGNOFF PASS with the release bars in run top-r9).
 * Crosstalk. Neither view nor the flat timing has coupling delay or noise.
 * The supply current and the tile's own drop. The Liberty has no power data, and it gives ``VDD`` and ``VSS`` as
   plain input pins without ``pg_pin`` groups.

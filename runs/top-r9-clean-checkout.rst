@@ -540,6 +540,55 @@ tile the drop at its pin node, tile 7 the worst at (524.5, 90.0) um.
 ``runs/signoff.csv`` is renewed from this run (the ``fec_tile`` rows are those of its earlier record). The layout
 picture of this database is ``runs/img/fec_top_r9_final.png``.
 
+Own checks, hand-off and abstract check
+=======================================
+
+``bash scripts/signoff.sh --own-checks`` ran on the sign-off results of this run (from 16:15 UTC, beside the
+hand-off and the abstract check, which were started by hand on CPUs 0 to 6 and 7 to 13)::
+
+    PASS clamps, slvt-tile, slvt-top, floorplan-tile, floorplan-top, scan-shift-tile, ir-maps, axi-skew,
+         power-cycle (304 s), reset-x (576 s)
+    FAIL flat-timing (498 s)
+
+    mode     corner setup WNS  setup TNS  hold WNS   hold TNS  into setup  into hold   out setup   out hold
+    func     SS        -134.9   -19839.6     -72.2     -539.6      -134.9      153.2       -51.8      123.7
+    fec_off  SS        -134.9   -18786.3     -72.2     -539.6      -134.9      153.2           -          -
+    shift    SS         775.8        0.0     -72.8     -656.1      6480.2      102.4      7165.0      123.7
+    func     FF         157.6        0.0     -59.1    -1365.7       292.5       28.3       380.2       42.9
+    fec_off  FF         157.6        0.0     -59.1    -1365.7       292.5       28.3           -          -
+    shift    FF         831.0        0.0     -76.0    -2632.3      7032.5       28.3      7486.5       42.9
+
+Flat timing thus reads the same hold misses as sign-off, and 37.5 ps more setup miss into the tiles than sign-off's
+-97.4 ps on the tile's views. The scan shift simulation of the top (``scan-shift-top``) was still running when this
+record was written; its result is given below if it finished.
+
+``make handoff HANDOFF_RUN=top-r9`` built every view (``HANDOFF PASS: 32 files``) from this build folder: the
+tile's LEF and Liberty at SS, TT and FF, the GDS of both levels, the UPF, both levels' netlists with and without
+supply pins and their scan chain orders, the SPEF of both levels, the SDC of every mode, the drop maps with
+``drop.tsv`` and ``supply_current.tsv``, and the pin tables. The manifest records run top-r9, commit 5a38a2d with
+a modified tree (the build checkout held the renewed ``runs/signoff.csv`` and the drop maps that the own checks
+had just drawn), the tile's sign-off PASS and the top's FAIL, and that the tile's Liberty gives VDD and VSS as
+plain input pins. Nothing of it is committed.
+
+``make abstract-check ABSTRACT_CHECK_RUN=top-r9`` compared the tile's views with flat timing through every tile
+pin at SS and FF, and fails, with 23 pairs of port and check over its 10 ps tolerance. The worst, in ps (abstract slack less flat
+slack at the worst pin of each port, positive where the abstract is optimistic)::
+
+    SS  in_data   setup  -97.4 against -134.9, up to 93.1 optimistic at one pin
+    SS  in_data   hold   194.7 against 158.8, up to 46.8
+    SS  in_valid  setup   -9.0 against -28.3, up to 32.0
+    SS  out_lane  hold   243.0 against 214.5, up to 56.9
+    SS  out_data  setup  396.0 against 412.5, 7.2 optimistic to 40.3 pessimistic
+    FF  in_data   setup  315.8 against 292.5, up to 55.0
+    FF  out_lane  hold   123.7 against 106.5, up to 44.4
+    FF  out_valid hold   164.2 against 139.6, up to 24.5
+
+The views characterised at realistic edges (since run top-r6) read 12 to 38 ps better than flat timing on setup
+into the tiles at the worst pin of each port (run top-r5: up to 171.5 ps), and 1 to 17 ps pessimistic
+on setup out of the tiles. Hold into and out of the tiles reads 16 to 36 ps better at the worst pin of each port,
+and up to 56.9 ps at one pin, so the top's hold at the tile pins is to be judged flat, as the integration notes
+say.
+
 Not run
 =======
 
@@ -549,8 +598,7 @@ Not run
 - The tile's sign-off ran with ``--release`` only; its figures lie within 2% of the committed record, so the
   record was not renewed.
 - Trials G to J were judged on placement estimates at the tree stage; only trials I and J reached global route.
-- The own checks, ``make handoff`` and ``make abstract-check`` on this run's final database: see the section
-  below for what finished before the session ended.
+- The scan shift simulation of the top's final netlist, if its result is not given above.
 
 Next
 ====

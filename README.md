@@ -60,10 +60,10 @@ those of `fec_tile` are from its `--release` sign-off in run top-r9 at commit f6
 | top slew (`fec_top:electrical`) | run top-r9 sign-off: 36 pins over 0.32 ns at SS, worst 0.404 ns | The worst are the scan enable pins of the lane counters' clock gates. The ECO's repair on extracted wires left 34 misses (not read) and did not finish. |
 | top static drop (`fec_top:ir`) | run top-r9 sign-off: VDD 2.22% (limit 2.1%) | The worst point is at the `core_clk` tree's root near (350.8, 45.6) um; VDD_FEC (1.92%) and VSS (1.67%) pass on the new grid. Why the drop gathers at the root has not been read. |
 | top routing and LVS (`fec_top:routing`, `fec_top:lvs`) | run top-r9 sign-off: one M2 short, net36991 to net4098 | The M2 short that the router left after its last pass; the ECO routes those nets again, but did not finish. |
-| flat timing (`scripts/flat_timing.tcl`) | run top-r9 at global route (estimates): setup -29.6 ps at SS, hold -14.3 ps at FF and -18.5 ps in shift | See the own-check results of run top-r9 in its record. |
+| flat timing (`scripts/flat_timing.tcl`) | run top-r9 (sign-off's netlists and parasitics): setup -134.9 ps at SS into the tiles, -51.8 ps out of them; hold -72.2 ps at SS, -59.1 ps at FF, -76.0 ps in shift at FF | The same hold misses as sign-off, which the ECO's delay cells meet; 37.5 ps more setup miss into the tiles than sign-off reads on the tile's views (see the tile abstract). |
 | beat clock gate enables (part of `fec_top:slack`) | run top-r9 tree stage: -36.1 ps at SS, 21 of 64 gates below zero | Each gate leads its registers, spread along the south band, by 132 ps on average. Trials E to J placed registers or flags under their pins; trial I met every enable but took 25% more wire and stopped in global route (GRT-0183), trial J missed by -23.6 ps after global route. None adopted (run top-r9's record). Their slack on the extracted wires was not read from the sign-off. |
-| tile abstract (`make abstract-check`) | run top-r5: views up to 171.5 ps better than flat timing | The views are characterised at realistic edges since run top-r6, each corner in a session of its own and without a driving cell. |
-| release 1.0 (`signoff run --release`, `make handoff`) | tile: SIGNOFF PASS with `--release` (run top-r9, commit f6025be); top: SIGNOFF FAIL (run top-r9) | A release takes `make signoff SIGNOFF_ARGS=--record` from a clean checkout, a commit of `runs/signoff.csv` and `make signoff SIGNOFF_ARGS=--release` at that commit. It waits on the items above. |
+| tile abstract (`make abstract-check`) | run top-r9: the views read 12 to 38 ps better than flat timing on setup into the tiles and 16 to 36 ps better on hold at the tile pins (up to 93.1 ps at one pin) | The views are characterised at realistic edges, each corner in a session of its own and without a driving cell, which brought run top-r5's 171.5 ps down; they still fold the tile's input paths and clock tree into scalar checks. The top's timing at the tile pins is to be judged flat. |
+| release 1.0 (`signoff run --release`, `make handoff`) | tile: SIGNOFF PASS with `--release` (run top-r9, commit f6025be); top: SIGNOFF FAIL (run top-r9) | A release takes `make signoff SIGNOFF_ARGS=--record` from a clean checkout, a commit of `runs/signoff.csv` and `make signoff SIGNOFF_ARGS=--release` at that commit. It waits on the items above. `make handoff` built every view from run top-r9 (32 files, its manifest names the top's sign-off FAIL). |
 | insertion delay (plan, not a sign-off check) | 838.6 ps at SS in run top-r8, 826.4 ps in run top-r9's tree stage, against about 450 | The trunk reaches the root at about 375 ps, and the lane counters, the stream banks and the tiles (through their own 249 ps) all come in near 830 ps. |
 
 ## Outlines and RTL freeze
