@@ -23,7 +23,8 @@ y = 50 to 130 um. Signals use M1 to M7, and M8 and M9 carry the supply mesh.
 
 Every signal pin is on the west, north or south edge, and none is on the east edge or in the notch. The table is
 taken from the final DEF of run top-r5 by ``scripts/handoff.py``, which writes every pin with its layer and
-position into the hand-off folder (``pins/fec_top_pins.tsv``). Positions run along the edge, in um from the
+position into the hand-off folder (``pins/fec_top_pins.tsv``); the hand-off of run top-r9 gives the same counts by
+side and layer. Positions run along the edge, in um from the
 south-west corner.
 
 .. list-table::
@@ -301,20 +302,21 @@ ports have 2 ns outside on each side. Outside test both ``scan_mode`` and ``scan
 
    * - ``scan_in``, ``scan_out`` bits
      - chains
-     - flops per chain (run top-r5)
+     - flops per chain (run top-r9)
    * - [15:0]
      - tile t, chain j at bit 2t + j, on the tile clock
      - 1,027
    * - [25:16]
      - top, ``core_clk`` domain
-     - 1,046 or 1,047
+     - 1,047 or 1,048
    * - [26]
      - top, ``axi_clk`` domain
      - 45
 
-That makes 27 chains and 26,946 flops. The scan flops have only an inverted output, so a value inverts at each
-step along a chain. The order of every chain comes with the netlists, and the shift simulation of both levels
-passed on the final netlists of run top-r5.
+That makes 27 chains and 26,954 flops (26,946 in run top-r5). The scan flops have only an inverted output, so a
+value inverts at each step along a chain. The order of every chain comes with the netlists. The shift simulation
+of both levels passed on the final netlists of run top-r5; on run top-r9 the tile's passed, and the top's is
+given in that run's record.
 
 Static drop
 ===========
