@@ -516,6 +516,23 @@ ran with ``--record`` (``signoff run signoff/fec_top.toml --record -j 12`` on CP
     figures: synth_cells 42,123, cell_area 9,737.8 um2, core_area 157,676 um2, wire 1,361,130 um,
              power 121.87 mW, setup -0.097424 ns, hold -0.072811 ns, 93,826 timed endpoints
 
+The clock crossing, from sign-off's path reports of ``func`` (``timing/func/SS/setup.rpt``,
+``timing/func/FF/hold.rpt``), with the inter-clock uncertainty that OpenSTA applied::
+
+    core_clk to axi_clk, setup at SS: u_csr.acknowledge to u_axi.state[1], -2.2 ps
+        launch 888.9 + 841.5 ps, through three HB4 hold cells; capture 1,777.8 + 646.8 ps,
+        inter-clock uncertainty -102.0 ps, library setup -27.9 ps
+    axi_clk to core_clk, hold at FF: u_axi.request_wdata[1] to u_csr.counter_clear, -59.1 ps
+        launch at 357.6 ps (75 ps source latency and the balancing delay), arrival 470.6 ps;
+        capture at 445.4 ps, inter-clock uncertainty +83.0 ps, library hold +1.3 ps
+
+The AXI hold misses at FF run from the AXI request registers into the CSRs (``counter_clear``, ``irq_enable``,
+``irq_status``), 43 to 59 ps short, and are among the endpoints that the ECO's delay cells met. The last stage of
+the ``axi_clk`` balancing delay, a BUFx2, drives 28.5 fF with 233 ps of slew at SS on these paths.
+``scripts/axi_skew.tcl``, run among the own checks below as a measurement without a limit, gives the clock
+arrivals at the crossing registers: core_clk to axi_clk pairs differ by -177.2 ps at worst at SS (34 pairs) and
+-104.2 ps at FF, axi_clk to core_clk pairs by 205.1 ps at SS (32 pairs) and 150.2 ps at FF.
+
 The drop of the other rails, from sign-off's own logs (``ir/NET.log``): VDD_FEC 1.92% (13.4 mV), VSS 1.67%
 (11.7 mV). With the tile's own 0.185%, VDD_FEC totals 2.11% at workload power against the 2.4% that the 3% at
 1.25 times peak power leaves. The grid of commit 0f590b6 is thus seen on a routed top for the first time, and it

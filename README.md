@@ -37,7 +37,7 @@ those of `fec_tile` are from its `--release` sign-off in run top-r9 at commit f6
 | top's own size | 85,000 cells at most (about twice the synthesis count) | 42,123 cells at synthesis; sign-off's size check passes | top-r9 |
 | tile outline and starting utilization | 1:2, 54% | 40.014 x 80.028 um, 53.6% | tile-r1 |
 | channels between tiles | at most 10 um | 9.954 um | top-r1 |
-| SLVT share | at most 25% per level | tile 0% of 10,864 routed instances (run tile-r4); top 3.98% of 65,424 routed | tile-r4, top-r5 |
+| SLVT share | at most 25% per level | tile 0% of 10,919 routed instances; top 2.19% of 68,221 routed (`scripts/check_slvt.py`) | top-r9 |
 | static IR drop, tile share | 0.3% | 0.185% (1.29 mV, VDD) | top-r9 |
 | static IR drop, top share | 2.1% on VDD and VDD_FEC | VDD 2.22% at the `core_clk` root (open), VDD_FEC 1.92%, VSS 1.67%; VDD_FEC with the tile's share 2.11% against 2.4% | top-r9 |
 | clock spread at the port registers | 44.4 ps from the mean | 67.5 ps at SS (505 of 7,897 over), 50.0 ps at TT, FF within (open) | top-r9 |
