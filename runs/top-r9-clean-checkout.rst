@@ -564,8 +564,9 @@ Own checks, hand-off and abstract check
 hand-off and the abstract check, which were started by hand on CPUs 0 to 6 and 7 to 13)::
 
     PASS clamps, slvt-tile, slvt-top, floorplan-tile, floorplan-top, scan-shift-tile, ir-maps, axi-skew,
-         power-cycle (304 s), reset-x (576 s)
+         power-cycle (304 s), reset-x (576 s), scan-shift-top (1,030 s)
     FAIL flat-timing (498 s)
+    signoff: 11 passed, 1 failed
 
     mode     corner setup WNS  setup TNS  hold WNS   hold TNS  into setup  into hold   out setup   out hold
     func     SS        -134.9   -19839.6     -72.2     -539.6      -134.9      153.2       -51.8      123.7
@@ -576,8 +577,9 @@ hand-off and the abstract check, which were started by hand on CPUs 0 to 6 and 7
     shift    FF         831.0        0.0     -76.0    -2632.3      7032.5       28.3      7486.5       42.9
 
 Flat timing thus reads the same hold misses as sign-off, and 37.5 ps more setup miss into the tiles than sign-off's
--97.4 ps on the tile's views. The scan shift simulation of the top (``scan-shift-top``) was still running when this
-record was written; its result is given below if it finished.
+-97.4 ps on the tile's views. The top's scan shift simulation on its final netlist: 27 chains, 26,954 flops, longest 1,048,
+shifting 1,112 bits; the capture changed 8,919 flops, and every chain length matches its file (``SCAN_SHIFT
+PASS``). ``check_slvt.py``: SLVT 2.19% of 68,221 top instances and 0% of the tile's 10,919.
 
 ``make handoff HANDOFF_RUN=top-r9`` built every view (``HANDOFF PASS: 32 files``) from this build folder: the
 tile's LEF and Liberty at SS, TT and FF, the GDS of both levels, the UPF, both levels' netlists with and without
@@ -615,7 +617,6 @@ Not run
 - The tile's sign-off ran with ``--release`` only; its figures lie within 2% of the committed record, so the
   record was not renewed.
 - Trials G to J were judged on placement estimates at the tree stage; only trials I and J reached global route.
-- The scan shift simulation of the top's final netlist, if its result is not given above.
 
 Next
 ====
