@@ -47,7 +47,7 @@ those of `fec_tile` are from its `--release` sign-off in run top-r9 at commit f6
 | top routing, DRC and LVS | routed in all three modes, no violation | one M2 short left by the router after its 17 passes (1,361,126 um of wire); sign-off DRC passes, LVS fails on that short (open) | top-r9 |
 | clamps on every tile output | exit criterion 2 | every tile output clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r9, CI step `clamps` |
 | power cycle with tile outputs unknown | exit criterion 3 | passes on the routed top's netlists of runs top-r4, top-r5 and top-r9 once the bench no longer uses Icarus's `$isunknown` on concatenations (see the records); `tests/reset_x` passes | top-r9 |
-| scan shift on the final netlists | every chain shifts and captures | both levels pass: top 27 chains, 26,954 flops, the capture changed 8,919 | top-r9 |
+| scan shift on the final netlists | full scan | both levels pass: top 27 chains, 26,954 flops, the capture changed 8,919 | top-r9 |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI at commit a97f2a8, top-r6 (tile) |
 | coverage | 90% of lines and branches | top 99.3% of lines, 99.2% of branches; tile 100% of both | CI at commit a97f2a8, top-r6 (tile) |
 
