@@ -364,7 +364,8 @@ top of it.
 
 A tile's supply thus sees 2.11% at workload on VDD_FEC (2.63% at 1.25 times peak), within the 2.4% of the
 budget, on the grid of commit 0f590b6, which run top-r9 is the first to sign off on a routed top. VDD misses the
-top's 2.1% at the tree's root, for a cause not yet read; at 1.25 times peak it stays within the 3% of the whole
+top's 2.1% at the tree's root, where the root's buffers sit among the densely placed gates of the
+deinterleave; at 1.25 times peak it stays within the 3% of the whole
 path. The drops are sign-off's, on the route stage's database of run top-r9, and the 1.25
 times figures are those drops scaled by 1.25. In run top-r5, on the earlier grid, the drops were VDD 2.15%,
 VDD_FEC 2.28% and VSS 1.98%.

@@ -537,8 +537,13 @@ The drop of the other rails, from sign-off's own logs (``ir/NET.log``): VDD_FEC 
 (11.7 mV). With the tile's own 0.185%, VDD_FEC totals 2.11% at workload power against the 2.4% that the 3% at
 1.25 times peak power leaves. The grid of commit 0f590b6 is thus seen on a routed top for the first time, and it
 takes VDD_FEC from 2.28% (run top-r5) to 1.92% and VSS from 1.98% to 1.67%. VDD's worst point moved from the beat
-clock leaves (2.15% in run top-r5) to the root of the designed ``core_clk`` tree, where its big buffers sit
-together; that cause has not been read further.
+clock leaves (2.15% in run top-r5) to the root of the designed ``core_clk`` tree. A query of the final database
+(``read_db`` and the cells whose centres lie near that point, a script not committed) found 61 cells within 3 um
+of it: the tree's root, hub and their two feed buffers (four BUFx24 and a BUFx16f, switching every cycle), 26
+NOR2x1 and 23 BUFx3 of the deinterleave and its poison gating on the way into the tiles; within 10 um, 187
+NOR2x1, 181 BUFx3 and 24 HB4 hold cells among 495 cells. The drop thus sits where the placer packed the
+deinterleave gates for the middle tiles beside the root buffers, south of tile 4. Spreading those gates or the
+root's buffers, or a denser mesh there, is the fix to try; none was run.
 
 Every figure here describes the route stage's database, so the slack and the slew are those that the ECO had
 repaired on its way (setup -97.4 to -33.4 ps, hold -72.2 to +0.1 ps, slew 36 to 34 misses, before routing). The
