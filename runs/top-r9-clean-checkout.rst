@@ -545,6 +545,12 @@ NOR2x1, 181 BUFx3 and 24 HB4 hold cells among 495 cells. The drop thus sits wher
 deinterleave gates for the middle tiles beside the root buffers, south of tile 4. Spreading those gates or the
 root's buffers, or a denser mesh there, is the fix to try; none was run.
 
+The worst slew pins are the scan enable inputs of the lane counters' clock gates. A query of the final database
+(not committed) found their net, ``net26702``, driven by one BUFx24 (``wire26712`` at (343.8, 143.1) um) to 52
+ICGx2 SE pins spread over x = 343.2 to 377.0 um and y = 141.8 to 188.7 um, so the far gates, 45 um north near the
+top edge, see the wire's RC rather than a weak driver. Splitting such a net into clusters, each with its own
+buffer, is the fix to try; repair at global route, at 30% under the limit on estimated wires, did not split it.
+
 Every figure here describes the route stage's database, so the slack and the slew are those that the ECO had
 repaired on its way (setup -97.4 to -33.4 ps, hold -72.2 to +0.1 ps, slew 36 to 34 misses, before routing). The
 one short is the router's last violation, which the ECO routes again. The clock figures are new: the tree stage
