@@ -551,6 +551,16 @@ ICGx2 SE pins spread over x = 343.2 to 377.0 um and y = 141.8 to 188.7 um, so th
 top edge, see the wire's RC rather than a weak driver. Splitting such a net into clusters, each with its own
 buffer, is the fix to try; repair at global route, at 30% under the limit on estimated wires, did not split it.
 
+The clock path of the worst port register, ``u_beat_in.module_slice[2].slice_data[117]``, was read in a probe
+session (OpenROAD with the SS libraries and the tile's SS view, the final database, sign-off's SS parasitics and
+the ``func`` SDC, not committed; OpenSTA's own figures, without sign-off's derates): the trunk reaches the root at
+377 ps, the hub at 447, the west beat branch at 680 ps after three delay stages, a trim buffer (68 ps) and module
+2's fourth beat gate at 779 ps, and then two BUFx24 levels below the gate, the last one driving 11 registers
+(27 fF) in 75 ps, with 11.7 ps of wire to this pin: 911 ps at the register. The leaves below each beat gate reach
+registers spread along the band, the same spread that gives the gates their lead over their registers, and their
+wires are slower extracted than estimated. Placing each gate's registers together, as trials E to I did, is what
+removes both.
+
 Every figure here describes the route stage's database, so the slack and the slew are those that the ECO had
 repaired on its way (setup -97.4 to -33.4 ps, hold -72.2 to +0.1 ps, slew 36 to 34 misses, before routing). The
 one short is the router's last violation, which the ECO routes again. The clock figures are new: the tree stage

@@ -57,7 +57,7 @@ those of `fec_tile` are from its `--release` sign-off in run top-r9 at commit f6
 |---|---|---|
 | routed ECO stage (`make top-eco`) | run top-r9: stopped twice in the third pass of its incremental routing with DRT-1231, on `u_beat_in.module_slice[2].slice_data[342]/SE` (2,611 nets routed again) and on `u_stream.tile[3].data[319]/SI` (10,552 nets, with every net of a cell beside a new one) | The third pass rips up every net in its windows, and a kept net there has neither guides nor access points. Two ways remain: route every net again on its guides (about four and a half hours) or route the changed nets with every other net made special and splice the result back. Until then the top is signed off on the route stage's database, which carries the misses below. |
 | top setup and hold (`fec_top:slack`) | run top-r9 sign-off: setup -97.4 ps at SS (287 endpoints), hold -72.2 ps at SS, -59.1 ps at FF (153 endpoints), -72.8 ps in shift, `axi_arready` -49.1 ps in shift at TT | The setup misses run from the flag copies through weak fanout buffers (a BUFx5 driving 35 loads with 237 ps of slew) into tiles 0 and 1; the ECO's setup repair sized them to -2.6 ps. The hold misses are those the ECO's 246 delay cells met (+0.1 ps); its cells then cost -33.4 ps of setup at `u_csr.irq_status[2]`, since `hold_cells.tcl` judges a cell's setup cost from one sample endpoint (132 ps charged, 194 ps there). |
-| top clocks (`fec_top:clocks`) | run top-r9 sign-off: port registers up to 67.5 ps from the mean at SS (505 over 44.4 ps), 50.0 ps at TT; clock slew 70.2 ps at TT (4 pins) | The tree stage read 39.8 ps and 78.7 ps of slew at SS on estimated wires; the spread's rise on extracted wires has not been traced. The slew sits at the tile gates' enable registers on the west tile branch. |
+| top clocks (`fec_top:clocks`) | run top-r9 sign-off: port registers up to 67.5 ps from the mean at SS (505 over 44.4 ps), 50.0 ps at TT; clock slew 70.2 ps at TT (4 pins) | The tree stage read 39.8 ps and 78.7 ps of slew at SS on estimated wires. On extracted wires the worst register's clock ends in two BUFx24 levels below its beat gate, the last taking 75 ps to 11 registers spread along the band, the spread that also gives the gates their lead. The slew sits at the tile gates' enable registers on the west tile branch. |
 | top slew (`fec_top:electrical`) | run top-r9 sign-off: 36 pins over 0.32 ns at SS, worst 0.404 ns | The worst are the scan enable pins of the lane counters' clock gates, on a net where one BUFx24 drives 52 gate SE pins spread over 34 x 47 um; splitting it is the fix to try. The ECO's repair on extracted wires left 34 misses (not read) and did not finish. |
 | top static drop (`fec_top:ir`) | run top-r9 sign-off: VDD 2.22% (limit 2.1%) | The worst point is at the `core_clk` tree's root near (350.8, 45.6) um, where its four BUFx24 sit among 187 NOR2x1 and 181 BUFx3 of the deinterleave's gating (within 10 um) that the placer packed south of tile 4; VDD_FEC (1.92%) and VSS (1.67%) pass on the new grid. No fix has been run. |
 | top routing and LVS (`fec_top:routing`, `fec_top:lvs`) | run top-r9 sign-off: one M2 short, net36991 to net4098 | The M2 short that the router left after its last pass; the ECO routes those nets again, but did not finish. |
