@@ -54,6 +54,159 @@ proc eco_summary { label } {
 }
 eco_summary before
 
+# Loads of the nets that the slew repair leaves over the limit, split among buffers near them
+# On run top-r9's routed database the slew repair left 34 pins over the limit. The worst were the scan enables
+# of the lane counters' clock gates: one BUFx24 drives 52 of them spread over 34 x 47 um (0.404 ns at SS against
+# 0.32), and the repair gave up on such nets (RSZ-0075, makeBufferedNet failed). Here the loads of each such
+# signal net are halved along the longer side of their box until each group holds at most 12 loads within
+# 20 um, and each group gets a BUFx6f at its centre. Clock nets are left to the tree.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name] } {
+      dict set pins $name 1
+    }
+  }
+  if { [sta::max_slew_violation_count] > 0 && ![dict size $pins] } {
+    utl::error FLW 764 "ECO: [sta::max_slew_violation_count] slew misses, none read from report_check_types"
+  }
+  return [dict keys $pins]
+}
+
+proc load_groups { loads } {
+  # loads: list of {name x y}, in microns
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $loads] <= 12 && $width + $height <= 20.0 } {
+    return [list $loads]
+  }
+  if { [llength $loads] < 2 } {
+    return [list $loads]
+  }
+  set index [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [load_groups [lrange $sorted 0 [expr { $half - 1 }]]] [load_groups [lrange $sorted $half end]]]
+}
+
+proc split_slow_nets {} {
+  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+  set nets {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == "" } {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if { [$db_net getSigType] == "CLOCK" || [$db_net isSpecial] } {
+      continue
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  set buffers 0
+  set split 0
+  foreach name [dict keys $nets] {
+    set net [dict get $nets $name]
+    if { [llength [get_pins -quiet -of_objects $net -filter "direction == output"]] != 1 } {
+      continue
+    }
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      lappend loads [list [get_full_name $pin] [expr { double([$box xCenter]) / $microns }] \
+        [expr { double([$box yCenter]) / $microns }]]
+    }
+    set groups [load_groups $loads]
+    if { [llength $groups] < 2 } {
+      continue
+    }
+    foreach group $groups {
+      set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
+      set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [lmap load $group { lindex $load 0 }] \
+        -buffer_name slew_split -location [list $x $y]
+      incr buffers
+    }
+    incr split
+  }
+  utl::info FLW 765 "ECO: loads of $split nets over the slew limit split among $buffers buffers"
+}
+
+# Setup cost of the hold cells, per endpoint
+# fix_hold_at judges each chain's setup cost from one sample endpoint. On run top-r9's routed database an HB4
+# and an HB3 took 194 ps of setup at u_csr.irq_status[2] against the 132 ps that the sample gave, and setup went
+# from -2.6 to -33.4 ps. Each endpoint that now misses setup behind a hold cell has that cell's chain shortened,
+# one size at a time along the cell list (the last cell of the list first, BUFx2 last, then removed), and setup
+# is read again, until no endpoint behind a hold cell misses setup. Hold is reported after.
+proc hold_chain { pin } {
+  set chain {}
+  while { 1 } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == "" } {
+      return $chain
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      return $chain
+    }
+    set cell [get_cells -of_objects $driver]
+    if { ![string match hold_cell* [get_full_name $cell]] } {
+      return $chain
+    }
+    lappend chain [sta::sta_to_db_inst $cell]
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
+proc shorten_hold_chains { cells } {
+  set db [ord::get_db]
+  set steps 0
+  set removed 0
+  for { set round 0 } { $round < 12 } { incr round } {
+    set changed 0
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+      set chain [hold_chain [get_property $path endpoint]]
+      if { ![llength $chain] } {
+        continue
+      }
+      # The largest cell of the chain gives up one size
+      set largest {}
+      set largest_index -1
+      foreach instance $chain {
+        set index [lsearch -exact $cells [[$instance getMaster] getName]]
+        if { $index > $largest_index } {
+          set largest $instance
+          set largest_index $index
+        }
+      }
+      if { $largest_index < 0 } {
+        utl::error FLW 766 "ECO: hold cell [[lindex $chain 0] getName] is not of the hold cell list"
+      } elseif { $largest_index == 0 } {
+        remove_buffers [$largest getName]
+        incr removed
+      } else {
+        $largest swapMaster [$db findMaster [lindex $cells [expr { $largest_index - 1 }]]]
+        incr steps
+      }
+      incr changed
+    }
+    if { !$changed } {
+      break
+    }
+  }
+  utl::info FLW 767 "ECO: hold chains shortened by $steps sizes and $removed cells in $round rounds"
+  eco_summary "hold chains shortened"
+}
+
 # Cells before the edits
 set block [ord::get_db_block]
 set before [dict create]
@@ -67,6 +220,8 @@ foreach instance [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design_helper
+split_slow_nets
+eco_summary "slew repaired"
 # Setup misses on the extracted wires
 # Run top-r9's routed database missed setup by up to 97.4 ps, on the deinterleave paths into the tiles behind
 # weak drivers of the flag fanout nets (a BUFx5 driving 35 loads, 58.9 fF, 237 ps of slew at SS). The repair sizes
@@ -77,6 +232,8 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source [file join [file dirname $::env(TOP_FLOW_SDC)] hold_cells.tcl]
 set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 fix_hold_at Routed [hold_endpoints 0] $hold_cells 0 {}
+eco_summary "hold cells"
+shorten_hold_chains $hold_cells
 eco_summary repaired
 # The setup misses that remain are not repaired here; their worst endpoints and path go into the log, to be read
 report_tns -digits 1
@@ -183,51 +340,6 @@ if { [dict size $bins] } {
 }
 utl::info FLW 756 "ECO: $neighbours kept nets cross a new or changed cell on M1 or M2"
 
-# Kept nets beside new cells
-# Run top-r9's ECO routing stopped in its third pass with DRT-1231 (no access point) on the scan enable pin of a
-# beat register whose net it had not been asked to route: once the router rips up a kept wire there, it needs an
-# access point at that net's pins, and a new or resized neighbour can leave the pin none. The signal nets of every
-# cell within 1 um of a new, moved or resized cell along its row, or one row above or below it, are routed again.
-set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-set reach_x [expr { round(1.0 * $unit) }]
-set reach_y [expr { round(0.27 * $unit) }]
-proc beside_cells {box bins reach_x reach_y} {
-  set x_low [expr { [$box xMin] - $reach_x }]
-  set x_high [expr { [$box xMax] + $reach_x }]
-  set y_low [expr { [$box yMin] - $reach_y }]
-  set y_high [expr { [$box yMax] + $reach_y }]
-  for { set bin_x [expr { $x_low / 5000 }] } { $bin_x <= $x_high / 5000 } { incr bin_x } {
-    for { set bin_y [expr { $y_low / 5000 }] } { $bin_y <= $y_high / 5000 } { incr bin_y } {
-      if { ![dict exists $bins "$bin_x $bin_y"] } {
-        continue
-      }
-      foreach cell [dict get $bins "$bin_x $bin_y"] {
-        lassign $cell cell_x_low cell_y_low cell_x_high cell_y_high
-        if { $x_low <= $cell_x_high && $x_high >= $cell_x_low && $y_low <= $cell_y_high && $y_high >= $cell_y_low } {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-set beside 0
-if { [dict size $bins] } {
-  foreach instance [$block getInsts] {
-    if { ![beside_cells [$instance getBBox] $bins $reach_x $reach_y] } {
-      continue
-    }
-    foreach term [$instance getITerms] {
-      set net [$term getNet]
-      if { $net != "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]] } {
-        dict set touched [$net getName] $net
-        incr beside
-      }
-    }
-  }
-}
-utl::info FLW 748 "ECO: $beside kept nets have a pin on a cell beside a new or changed cell"
-
 # Nets that the route stage left in violation
 # The detailed router's last passes on run top-r9 held one M2 short between two signal nets for passes 16 to 21
 # and beyond. Kept nets keep no guides below, so such a violation would stay. The signal nets that the route
@@ -274,6 +386,7 @@ proc wire_signature { net } {
 }
 
 # Detailed routing, when the edits changed a net
+source [file join [file dirname $::env(TOP_FLOW_SDC)] held_nets.tcl]
 # The database keeps the route stage's guides for every net, and the detailed router takes up every net that
 # has guides (track assignment on the tile then laid 74,000 wires instead of 371). Nets that kept their wires
 # lose their guides, so only the touched nets are routed.
@@ -311,7 +424,10 @@ if { [dict size $touched] } {
   if { [env_var_exists_and_non_empty OR_SEED] } {
     lappend route_args -or_seed $::env(OR_SEED)
   }
+  remove_access_points
+  set held [hold_nets [lmap name [dict keys $kept] { $block findNet $name }]]
   detailed_route {*}$route_args
+  release_nets $held
   if { ![design_is_routed] } {
     utl::error FLW 752 "ECO: nets left unrouted"
   }

@@ -174,7 +174,7 @@ top-route: top-cts
 		cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb,$(TOP_RESULTS)/5_route_routed.odb)
 
 # Slew and hold repair on the extracted wires of the routed top, then incremental routing
-TOP_ECO_IN = $(TOP_STAMPS)/route $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/hold_cells.tcl $(TOP_SDC_FILES)
+TOP_ECO_IN = $(TOP_STAMPS)/route $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/held_nets.tcl $(TOP_FLOW)/hold_cells.tcl $(TOP_SDC_FILES)
 
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_ECO_IN),cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb && \
