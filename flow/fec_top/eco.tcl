@@ -1,57 +1,8 @@
 # Routed ECO: slew and capacitance repair on extracted wires, then incremental routing
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_routed.odb 5_route.sdc
-set ::clock_tree_built 1
-source $::env(TOP_FLOW_SDC)
-set_propagated_clock [all_clocks]
-if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-
-# Extracted parasitics
-# Repair at global route saw estimated wires. The routed ones are slower on the long nets across the tile row,
-# so the misses that remain are found and repaired on the extracted wires.
-# The technology LEF gives the cuts no resistance, so they take the values of the platform's setRC.tcl (ohms).
-# Without them the long nets' stacks count as shorts and their slew reads low.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-# Timing sees the extracted wires only once they are read back as SPEF.
-# Extraction reorders every net's wire in place and drops the router's patches on the way. The detailed router
-# then read 151,000 violations on the tile's untouched nets, so each wire is copied first and put back after.
-define_process_corner -ext_model_index 0 X
-proc extract_wires {} {
-  set block [ord::get_db_block]
-  set copies {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      set copy [odb::dbWire_create $block]
-      $copy append $wire
-      lappend copies $net $copy
-    }
-  }
-
-  set spef $::env(RESULTS_DIR)/5_route_eco.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-
-  foreach {net copy} $copies {
-    odb::dbWire_destroy [$net getWire]
-    $copy attach $net
-    $net setWireOrdered 0
-  }
-}
+set ::eco_input 5_route_routed.odb
+source [file join [file dirname $::env(TOP_FLOW_SDC)] eco_setup.tcl]
 extract_wires
-
-proc eco_summary { label } {
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  utl::info FLW 750 [format "ECO %s: %d slew and %d capacitance misses, setup WNS %.1f ps, hold WNS %.1f ps" \
-    $label $slew $cap [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }]]
-}
 eco_summary before
 
 # Loads of the nets that the slew repair leaves over the limit, split among buffers near them
@@ -376,90 +327,17 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-proc wire_signature { net } {
-  set wire [$net getWire]
-  set data [$wire count]
-  for { set i 0 } { $i < [$wire length] } { incr i } {
-    lappend data [$wire getOpcode $i] [$wire getData $i]
-  }
-  return $data
-}
-
 # Detailed routing, when the edits changed a net
+# Round 1 routes the touched nets, with every other net held (held_nets.tcl). Later rounds (eco_route.tcl) route
+# again the nets that its violation report names, each in a session of its own, and eco_finish.tcl fills,
+# extracts and writes the result.
 source [file join [file dirname $::env(TOP_FLOW_SDC)] held_nets.tcl]
-# The database keeps the route stage's guides for every net, and the detailed router takes up every net that
-# has guides (track assignment on the tile then laid 74,000 wires instead of 371). Nets that kept their wires
-# lose their guides, so only the touched nets are routed.
-if { [dict size $touched] } {
-  set kept [dict create]
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      dict set kept [$net getName] [wire_signature $net]
-      $net clearGuides
-    }
-  }
-
-  # Kept nets route without their NDR
-  # The tree's double-spacing rule made the router flag the kept clock wires against the M1 and M2 rails (103 of
-  # the 105 violations that never cleared on the tile), which it cannot mend without routing those nets again. The
-  # rule is cleared on every kept net for the route and put back after it.
-  set ruled 0
-  foreach net [$block getNets] {
-    if { [$net getNonDefaultRule] != "NULL" } {
-      incr ruled
-    }
-  }
-  set cleared {}
-  dict for {name signature} $kept {
-    set net [$block findNet $name]
-    set rule [$net getNonDefaultRule]
-    if { $rule != "NULL" } {
-      lappend cleared $net $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-  utl::info FLW 754 "ECO: NDR cleared on [expr { [llength $cleared] / 2 }] kept nets"
-
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-  if { [env_var_exists_and_non_empty OR_SEED] } {
-    lappend route_args -or_seed $::env(OR_SEED)
-  }
-  remove_access_points
-  set held [hold_nets [lmap name [dict keys $kept] { $block findNet $name }]]
-  detailed_route {*}$route_args
-  release_nets $held
-  if { ![design_is_routed] } {
-    utl::error FLW 752 "ECO: nets left unrouted"
-  }
-  set altered 0
-  dict for {name signature} $kept {
-    set net [$block findNet $name]
-    if { [$net getWire] == "NULL" || [wire_signature $net] != $signature } {
-      incr altered
-    }
-  }
-  utl::info FLW 753 "ECO: detailed route changed $altered of [dict size $kept] wires it was not asked to route"
-  foreach {net rule} $cleared {
-    $net setNonDefaultRule $rule
-  }
-  set restored 0
-  foreach net [$block getNets] {
-    if { [$net getNonDefaultRule] != "NULL" } {
-      incr restored
-    }
-  }
-  if { $restored != $ruled } {
-    utl::error FLW 755 "ECO: $restored nets carry an NDR after routing, $ruled before"
-  }
+foreach round {1 2 3 4} {
+  file delete -force [round_report $round]
 }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Result on wires extracted again
-extract_wires
-eco_summary after
-report_tns -digits 1
-report_checks -path_delay max -group_path_count 40 -format end -digits 1
+if { [dict size $touched] } {
+  route_round 1
+} else {
+  write_empty_report 1
+}
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

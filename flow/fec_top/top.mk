@@ -173,12 +173,19 @@ top-route: top-cts
 	$(call top_stage,route,$(TOP_ROUTE_IN),$(TOP_ORFS) clean_route && $(TOP_ORFS_ROUTE) do-route && \
 		cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb,$(TOP_RESULTS)/5_route_routed.odb)
 
-# Slew and hold repair on the extracted wires of the routed top, then incremental routing
-TOP_ECO_IN = $(TOP_STAMPS)/route $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/held_nets.tcl $(TOP_FLOW)/hold_cells.tcl $(TOP_SDC_FILES)
+# Slew, setup and hold repair on the extracted wires of the routed top, then incremental routing in up to four
+# rounds, each in a session of its own, and fill
+TOP_ECO_IN = $(TOP_STAMPS)/route $(addprefix $(TOP_FLOW)/,eco_setup.tcl eco.tcl held_nets.tcl eco_route.tcl \
+	eco_finish.tcl hold_cells.tcl) $(TOP_SDC_FILES)
 
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_ECO_IN),cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb && \
-		$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(TOP_RESULTS)/5_route.odb)
+		$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		for round in 2 3 4; do \
+			ECO_ROUND=$$round $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl \
+				RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
+		done && \
+		$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_FLOW)/eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish,$(TOP_RESULTS)/5_route.odb)
 
 # Fill, final reports and the GDS with the tiles' own
 TOP_TILE_GDS = $(TOP_ROOT)/build/fec_tile/results/asap7/fec_tile/base/6_final.gds
