@@ -13,6 +13,14 @@ if { !$violations } {
 } elseif { ![llength $nets] } {
   utl::error FLW 775 "ECO: round [expr { $round - 1 }] left $violations violations on no signal net"
 } else {
+  # The nets named, and every net of a cell within 2 um of a violation
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set named [llength $nets]
+  set all [dict create]
+  foreach net [concat $nets [nets_near_violations [round_report [expr { $round - 1 }]] [expr { 2 * $unit }]]] {
+    dict set all [$net getName] $net
+  }
+  set nets [dict values $all]
   set guides [read_guide_file]
   foreach net $nets {
     set name [$net getName]
@@ -25,7 +33,7 @@ if { !$violations } {
     }
   }
   write_guide_file $guides
-  utl::info FLW 776 "ECO: round $round routes again the [llength $nets] signal nets of round [expr { $round - 1 }]'s violations"
+  utl::info FLW 776 "ECO: round $round routes again [llength $nets] signal nets: $named named in round [expr { $round - 1 }]'s violations and those of the cells around them"
   route_round $round
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 }

@@ -168,6 +168,51 @@ proc violation_nets { report_file } {
   return [list $violations [dict values $nets]]
 }
 
+# Signal nets with a pin on a cell within reach (dbu) of a violation of the report
+# Run top-r10's first round left 104 of its 163 violations within 10 x 10 um, where 230 of the ECO's 246 hold
+# cells were legalised among the beat registers (83 um2 of cells in 112 um2). Routing again only the nets that
+# the report named took round 2 from 3,472 violations to 575 in 16 passes and back to 2,718 in its seventeenth,
+# against round 1's 163, since those nets' neighbours stayed held. Later rounds route every net of the cells
+# around each violation, clock nets left to the tree unless the report names them.
+proc nets_near_violations { report_file reach } {
+  set block [ord::get_db_block]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set report [open $report_file]
+  set boxes {}
+  foreach line [split [read $report] "\n"] {
+    if { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line - x1 y1 x2 y2] } {
+      lappend boxes [list [expr { round($x1 * $unit) - $reach }] [expr { round($y1 * $unit) - $reach }] \
+        [expr { round($x2 * $unit) + $reach }] [expr { round($y2 * $unit) + $reach }]]
+    }
+  }
+  close $report
+  set nets [dict create]
+  if { ![llength $boxes] } {
+    return {}
+  }
+  foreach instance [$block getInsts] {
+    set box [$instance getBBox]
+    set near 0
+    foreach area $boxes {
+      lassign $area x1 y1 x2 y2
+      if { [$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1 } {
+        set near 1
+        break
+      }
+    }
+    if { !$near } {
+      continue
+    }
+    foreach term [$instance getITerms] {
+      set net [$term getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK} } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 proc round_report { round } {
   return $::env(REPORTS_DIR)/5_eco_drc_$round.rpt
 }
