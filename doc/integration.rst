@@ -10,7 +10,7 @@ codewords on VDD_FEC, and the rest of the block runs on the always-on VDD. The d
 adapter (fec_top)* and the ports and registers in *Interface*. These notes give what the team placing the block
 needs, with each figure taken from a named run. Run top-r9 built both levels from a clean checkout with the
 present flow, and its top's sign-off (commit 5a38a2d) read the route stage's database, since the routed ECO stage did
-not finish. Figures named for run top-r5 come from the last run whose every stage and own check finished, with
+not finish. Run top-r10 ran the ECO stage again on that database and was not signed off (see Open items). Figures named for run top-r5 come from the last run whose every stage and own check finished, with
 ``make signoff`` from a clean checkout. The block is not signed off yet (see Open items).
 
 Outline and pins
@@ -557,7 +557,8 @@ Open items
 
 The block is not signed off. ``fec_tile`` passes sign-off with the release bars in run top-r9 (a clean checkout
 of commit f6025be). ``fec_top`` gave SIGNOFF FAIL in run top-r9's sign-off (commit 5a38a2d), which read the route
-stage's database because the routed ECO stage stopped in its routing: 23 checks passed, DRC and the grid among
+stage's database because the routed ECO stage stopped in its routing (run top-r10's ECO, below, was not
+adopted): 23 checks passed, DRC and the grid among
 them, routing and LVS failed on one M2 short, and slack, clocks, electrical and ir are open. The README keeps the
 current list with each figure.
 
@@ -566,14 +567,17 @@ current list with each figure.
    :widths: 20 40 40
 
    * - item
-     - state in run top-r9's sign-off
+     - state in run top-r9's sign-off (and run top-r10 where named)
      - cause and what is known
    * - routed ECO
-     - did not finish: its incremental routing stopped twice in its third pass with DRT-1231, on a pin of a net
-       it had not been asked to route
-     - the third pass rips up every net in its windows, and kept nets there have neither guides nor access
-       points. Before routing, the ECO had reached setup -2.6 ps (setup repair), then -33.4 ps and hold
-       +0.1 ps (hold cells), on the parasitics it held
+     - did not finish in run top-r9: its incremental routing stopped twice in its third pass with DRT-1231, on
+       a pin of a net it had not been asked to route. Run top-r10 holds every other net as special wiring: its
+       first routing round left 163 violations, and on the wires extracted after it setup read -399.5 ps and
+       hold -7.6 ps
+     - most of run top-r10's violations lie in the densest spot of the south band (x = 400 to 410, y = 20 to
+       30 um). Its edits were sized with no wire on the nets they made; the worst path runs through an ECO wire
+       buffer driving 50.7 fF and an ECO hold cell with 561 ps of input slew. The stage now fails when its
+       routing leaves a violation or its slack falls below the route stage's
    * - setup and hold of the top
      - setup -97.4 ps at SS (287 endpoints); hold -72.2 ps at SS, -59.1 ps at FF, -72.8 ps in shift, and
        ``axi_arready`` -49.1 ps in shift at TT
@@ -586,7 +590,8 @@ current list with each figure.
        been traced
    * - slew
      - 36 pins over 0.32 ns at SS, worst 0.404 ns at the lane counters' clock gates' scan enables
-     - the ECO's repair left 34 misses on extracted wires, not read
+     - the ECO's repair leaves 34 misses on two nets; run top-r10's ECO split their loads (0 misses before its
+       routing, 61 on the wires extracted after it, not read one by one)
    * - static drop
      - VDD 2.22% against 2.1%; VDD_FEC 1.92% and VSS 1.67% pass, VDD_FEC with the tile's share 2.11%
        against 2.4%

@@ -4,6 +4,10 @@ set ::eco_input 5_route_routed.odb
 source [file join [file dirname $::env(TOP_FLOW_SDC)] eco_setup.tcl]
 extract_wires
 eco_summary before
+# The route stage's worst slacks, which the result must not fall below (eco_finish.tcl)
+set figures [open $::env(RESULTS_DIR)/5_eco_before.txt w]
+puts $figures [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+close $figures
 
 # Loads of the nets that the slew repair leaves over the limit, split among buffers near them
 # On run top-r9's routed database the slew repair left 34 pins over the limit. The worst were the scan enables

@@ -170,7 +170,7 @@ proc violation_nets { report_file } {
 
 # Signal nets with a pin on a cell within reach (dbu) of a violation of the report
 # Run top-r10's first round left 104 of its 163 violations within 10 x 10 um, the densest spot of the south band
-# (486 cells with 83 um2 in 14 x 8 um, 230 of them hold cells of the tree stage among the beat registers), where
+# (486 cells with 83 um2 in 14 x 8 um, 228 of them hold cells of the tree stage among the beat registers), where
 # the ECO had put 11 cells. Routing again only the nets that
 # the report named took round 2 from 3,472 violations to 575 in 16 passes and back to 2,718 in its seventeenth,
 # against round 1's 163, since those nets' neighbours stayed held. Later rounds route every net of the cells

@@ -17,10 +17,14 @@ fill, as its sign-off read it. It is not a release.*
 bars (`signoff run --release`, run top-r9, from a clean checkout of commit f6025be). `fec_top` gave SIGNOFF FAIL in
 run top-r9 (commit 5a38a2d, `signoff run signoff/fec_top.toml --record`): 23 checks passed, DRC and the grid among
 them; routing and LVS failed on one M2 short, and slack, clocks, electrical and ir are open (on the pending list).
-That sign-off read the route stage's database, because the routed ECO stage, which repairs setup, hold and slew on
-the extracted wires and routes the changed nets again, stopped twice in the third pass of its routing with DRT-1231
-(a pin without an access point on a net it had not been asked to route). Before its routing stopped, the ECO had
-taken setup from -97.4 to -33.4 ps and hold from -72.2 to +0.1 ps on the parasitics it held. Each open item is
+That sign-off read the route stage's database. The routed ECO stage, which repairs setup, hold and slew on the
+extracted wires and routes the changed nets again, stopped in run top-r9 with DRT-1231 (a pin without an access
+point on a net it had not been asked to route). It now holds every other net as special wiring while it routes,
+and in run top-r10 its routing no longer stopped on the same database, but its first round left 163 router
+violations, and on the wires extracted after routing its setup fell to -399.5 ps against the route stage's
+-97.4 ps; its worst paths run through cells that it added and had sized with no wire on their nets. The stage now fails when its routing
+leaves a violation or its slack falls below the route stage's, so `make signoff` still stops there on the top.
+Each open item is
 listed below and in `signoff/pending` with its figure and cause, and the runs are recorded in `runs/`.
 
 ## Targets and results
@@ -55,12 +59,12 @@ those of `fec_tile` are from its `--release` sign-off in run top-r9 at commit f6
 
 | item | figure | cause and state |
 |---|---|---|
-| routed ECO stage (`make top-eco`) | run top-r9: stopped twice in the third pass of its incremental routing with DRT-1231, on `u_beat_in.module_slice[2].slice_data[342]/SE` (2,611 nets routed again) and on `u_stream.tile[3].data[319]/SI` (10,552 nets, with every net of a cell beside a new one) | The third pass rips up every net in its windows, and a kept net there has neither guides nor access points. Two ways remain: route every net again on its guides (about four and a half hours) or route the changed nets with every other net made special and splice the result back. Until then the top is signed off on the route stage's database, which carries the misses below. |
-| top setup and hold (`fec_top:slack`) | run top-r9 sign-off: setup -97.4 ps at SS (287 endpoints), hold -72.2 ps at SS, -59.1 ps at FF (153 endpoints), -72.8 ps in shift, `axi_arready` -49.1 ps in shift at TT | The setup misses run from the flag copies through weak fanout buffers (a BUFx5 driving 35 loads with 237 ps of slew) into tiles 0 and 1; the ECO's setup repair sized them to -2.6 ps. The hold misses are those the ECO's 246 delay cells met (+0.1 ps); its cells then cost -33.4 ps of setup at `u_csr.irq_status[2]`, since `hold_cells.tcl` judges a cell's setup cost from one sample endpoint (132 ps charged, 194 ps there). |
+| routed ECO stage (`make top-eco`) | run top-r10: first routing round (2,715 changed nets, 73,165 held) 163 violations after pass 20, 104 of them within x = 400 to 410, y = 20 to 30 um; setup -399.5 ps and hold -7.6 ps on the wires extracted after it, against -97.4 and -72.2 ps before the ECO | Holding the kept nets removed run top-r9's DRT-1231. The violations sit in the densest spot of the south band (486 cells in 14 x 8 um, 228 of them the tree stage's hold cells on scan hops between beat registers of different module slices), where the ECO put 11 cells. A second round on the 151 named nets alone ended worse (684 when stopped); later rounds now route every net of the cells within 2 um of each violation, tried once at the top in run top-r10 (see its record). The timing loss comes from sizing without wires on the new nets: the worst path runs through an ECO wire buffer driving 50.7 fF and an ECO hold cell with 561 ps of input slew. |
+| top setup and hold (`fec_top:slack`) | run top-r9 sign-off: setup -97.4 ps at SS (287 endpoints), hold -72.2 ps at SS, -59.1 ps at FF (153 endpoints), -72.8 ps in shift, `axi_arready` -49.1 ps in shift at TT | The setup misses run from the flag copies through weak fanout buffers (a BUFx5 driving 35 loads with 237 ps of slew) into tiles 0 and 1. Before routing, the ECO's setup repair read -2.6 ps and its 246 delay cells +0.1 ps of hold; the cells first cost -33.4 ps of setup at `u_csr.irq_status[2]`, since `hold_cells.tcl` judges a cell's setup cost from one sample endpoint (132 ps charged, 194 ps there), and the ECO now shortens each chain whose endpoint misses setup (five sizes in run top-r10). Those figures count no wire on the new nets; after routing they were -399.5 and -7.6 ps (run top-r10). |
 | top clocks (`fec_top:clocks`) | run top-r9 sign-off: port registers up to 67.5 ps from the mean at SS (505 over 44.4 ps), 50.0 ps at TT; clock slew 70.2 ps at TT (4 pins) | The tree stage read 39.8 ps and 78.7 ps of slew at SS on estimated wires. On extracted wires the worst register's clock ends in two BUFx24 levels below its beat gate, the last taking 75 ps to 11 registers spread along the band, the spread that also gives the gates their lead. The slew sits at the tile gates' enable registers on the west tile branch. |
-| top slew (`fec_top:electrical`) | run top-r9 sign-off: 36 pins over 0.32 ns at SS, worst 0.404 ns | The worst are the scan enable pins of the lane counters' clock gates, on a net where one BUFx24 drives 52 gate SE pins spread over 34 x 47 um; splitting it is the fix to try. The ECO's repair on extracted wires left 34 misses (not read) and did not finish. |
+| top slew (`fec_top:electrical`) | run top-r9 sign-off: 36 pins over 0.32 ns at SS, worst 0.404 ns | The worst are the scan enable pins of the lane counters' clock gates, on a net where one BUFx24 drives 52 gate SE pins spread over 34 x 47 um. The ECO's repair on extracted wires leaves 34 misses on two nets; in run top-r10 the ECO split their loads among 25 BUFx6f (0 misses before routing), and after its routing the extracted wires showed 61 misses, not read one by one and not judged by sign-off. |
 | top static drop (`fec_top:ir`) | run top-r9 sign-off: VDD 2.22% (limit 2.1%) | The worst point is at the `core_clk` tree's root near (350.8, 45.6) um, where its four BUFx24 sit among 187 NOR2x1 and 181 BUFx3 of the deinterleave's gating (within 10 um) that the placer packed south of tile 4; VDD_FEC (1.92%) and VSS (1.67%) pass on the new grid. No fix has been run. |
-| top routing and LVS (`fec_top:routing`, `fec_top:lvs`) | run top-r9 sign-off: one M2 short, net36991 to net4098 | The M2 short that the router left after its last pass; the ECO routes those nets again, but did not finish. |
+| top routing and LVS (`fec_top:routing`, `fec_top:lvs`) | run top-r9 sign-off: one M2 short, net36991 to net4098 | The M2 short that the router left after its last pass. The ECO routes those nets again; in run top-r10 its routing left 163 other violations (see the routed ECO stage above). |
 | flat timing (`scripts/flat_timing.tcl`) | run top-r9 (sign-off's netlists and parasitics): setup -134.9 ps at SS into the tiles, -51.8 ps out of them; hold -72.2 ps at SS, -59.1 ps at FF, -76.0 ps in shift at FF | The same hold misses as sign-off, which the ECO's delay cells meet; 37.5 ps more setup miss into the tiles than sign-off reads on the tile's views (see the tile abstract). |
 | beat clock gate enables (part of `fec_top:slack`) | run top-r9 tree stage: -36.1 ps at SS, 21 of 64 gates below zero | Each gate leads its registers, spread along the south band, by 132 ps on average. Trials E to J placed registers or flags under their pins; trial I met every enable but took 25% more wire and stopped in global route (GRT-0183), trial J missed by -23.6 ps after global route. None adopted (run top-r9's record). Their slack on the extracted wires was not read from the sign-off. |
 | tile abstract (`make abstract-check`) | run top-r9: the views read 12 to 38 ps better than flat timing on setup into the tiles and 16 to 36 ps better on hold at the tile pins (up to 93.1 ps at one pin) | The views are characterised at realistic edges, each corner in a session of its own and without a driving cell, which brought run top-r5's 171.5 ps down; they still fold the tile's input paths and clock tree into scalar checks. The top's timing at the tile pins is to be judged flat. |
@@ -138,8 +142,10 @@ commit `runs/signoff.csv`, then `make signoff SIGNOFF_ARGS=--release` at that co
 layout stage up to date, since only the record changed, and runs the sign-offs and the own checks again.
 
 `top-eco` repairs slew, setup and hold on the extracted wires of the routed top and routes the changed nets
-again; on run top-r9 its routing stopped with DRT-1231 (see Open items), so `make signoff` does not yet get past
-it on the top. The hand-off views of both levels, with their manifest, and the check of the tile abstract against
+again, with every other net held as special wiring, in up to four rounds, each in an OpenROAD session of its own
+(`eco.tcl`, `eco_route.tcl`, `eco_finish.tcl`). It fails when its routing leaves a violation or its worst setup or
+hold slack on the extracted wires falls below the route stage's. Run top-r10's result fails on both counts (see
+Open items), so `make signoff` does not yet get past it on the top. The hand-off views of both levels, with their manifest, and the check of the tile abstract against
 flat timing:
 
     make handoff
