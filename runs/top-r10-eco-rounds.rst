@@ -130,6 +130,24 @@ BUFx16f that the ECO's slew repair added (28 loads) to ``u_tile0/in_data[416]`` 
 before the ECO. The edits were sized on wires that the new
 nets did not have, and the routing with every other net held gave some changed nets long detours.
 
+The final stage's database (round 1, filled), drawn by ``flow/fec_top/image.tcl``; it is not a release:
+
+.. image:: img/fec_top_r10_final.png
+
+The stage's guards
+==================
+
+``eco_finish.tcl`` now fails the stage, after writing its figures to the log, when the last round's report holds a
+violation (FLW-0779) or when the worst setup or hold slack on the extracted wires is below the route stage's, as
+``eco.tcl`` writes it before its edits (FLW-0780). Both were run on this run's round 1 database in a folder of their
+own (``make TOP_WORK=...``, with the route stage's -97.4 and -72.2 ps written as the figures before)::
+
+    [ERROR FLW-0779] ECO: 163 router violations remain after routing round 1; the database is not written
+
+and, with round 1's violation report emptied by hand so that the second guard is reached::
+
+    [ERROR FLW-0780] ECO: setup -399.5 ps and hold -7.6 ps against -97.4 and -72.2 ps before; the database is not written
+
 Not run
 =======
 
