@@ -167,7 +167,14 @@ Findings and next
 - The ECO's sizing must count the wires of the nets it makes: the new nets need estimated parasitics before
   repair and hold insertion, and the result must be judged on extraction after routing before it replaces the
   route stage's database.
-- The tree stage's 228 hold cells in that spot serve scan hops between beat registers of different module
-  slices (for example ``module_slice[6].slice_data[430]`` to ``module_slice[0].slice_data[344]/SI``), whose clock
-  gates' clocks arrive apart. Chains ordered by clock gate group, or lock-up latches at group changes, would
-  remove most of them; that is a placement-stage change and needs a full run.
+- Hold cells of the tree stage, counted on run top-r9's routed database (a probe that follows each hold cell's
+  output to the register pin at the end of its chain): 10,338 cells. Their chains end at 3,899 beat register data
+  pins behind the PHY inputs, 682 beat register scan inputs, 306 lane counter scan inputs, 209 stream register
+  scan inputs and about 130 AXI and CSR pins. The PHY inputs' minimum delay is 0 ps from the mean arrival of the
+  port registers' clock, so nearly every beat register needs delay in front of it, and those cells sit in the
+  south band among the beat registers. The 228 in the hot spot include chains such as
+  ``module_slice[6].slice_data[430]`` to ``module_slice[0].slice_data[344]/SI``, a scan hop between beat registers
+  of different module slices, whose clock gates' clocks arrive apart.
+- A tighter spread of the port registers' clocks (the clocks item) would shorten the PHY inputs' hold chains;
+  chains ordered by clock gate group, or lock-up latches at group changes, would remove most scan-hop chains. Both
+  are changes before routing and need a full run.
