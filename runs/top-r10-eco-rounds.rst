@@ -164,9 +164,12 @@ Findings and next
   database leaves 163 violations, most in the densest spot of the south band.
 - Main now routes later rounds on every net of the cells within 2 um of each violation (commit 4b224e3). A tile
   trial took 3 violations to 0 in one such round; at the top it is being tried (below, if it finished).
-- The ECO's sizing must count the wires of the nets it makes: the new nets need estimated parasitics before
-  repair and hold insertion, and the result must be judged on extraction after routing before it replaces the
-  route stage's database.
+- The ECO's sizing must count the wires of the nets it makes. In a probe on the tile's final database with its
+  SPEF, a buffer put 5 um from its load by ``insert_buffer`` left its new net with no wire capacitance, with or
+  without ``estimate_parasitics -placement`` before and after the insertion, so the repair commands see new nets
+  as wireless once extracted parasitics are read. An ECO that routes its edits, extracts and repairs again, or
+  that sizes on global-route estimates throughout, is the next step; the result is judged on extraction after
+  routing by the stage's guards.
 - Hold cells of the tree stage, counted on run top-r9's routed database (a probe that follows each hold cell's
   output to the register pin at the end of its chain): 10,338 cells. Their chains end at 3,899 beat register data
   pins behind the PHY inputs, 682 beat register scan inputs, 306 lane counter scan inputs, 209 stream register
