@@ -165,7 +165,7 @@ Findings and next
 - Main now routes later rounds on every net of the cells within 2 um of each violation (commit 4b224e3). A tile
   trial took 3 violations to 0 in one such round; at the top it is being tried (below, if it finished).
 - The ECO's sizing must count the wires of the nets it makes. In a probe on the tile's final database with its
-  SPEF, a buffer put 5 um from its load by ``insert_buffer`` left its new net with no wire capacitance, with or
+  SPEF, a buffer that ``insert_buffer`` placed at (5, 5) um left its new net with no wire capacitance, with or
   without ``estimate_parasitics -placement`` before and after the insertion, so the repair commands see new nets
   as wireless once extracted parasitics are read. An ECO that routes its edits, extracts and repairs again, or
   that sizes on global-route estimates throughout, is the next step; the result is judged on extraction after
