@@ -178,10 +178,10 @@ file.
      - top-r9-clean-checkout.rst
    * - top-r10
      - fec_top
-     - the ECO stage again on run top-r9's routed database (commits 28bae91 and 3be1a05), with every kept net
-       held as special wiring: no DRT-1231; one routing stopped at pass 31 (about 150 violations), then round 1
-       of the rounds (163 violations after pass 20), round 2 stopped at pass 24 (684); final stage by hand on
-       round 1's database; no sign-off
+     - the ECO stage again on run top-r9's routed database (commits 28bae91, 3be1a05 and 4b224e3), with every
+       kept net held as special wiring: no DRT-1231; one routing stopped at pass 31 (about 150 violations), then
+       round 1 of the rounds (163 violations after pass 20), round 2 on the named nets stopped at pass 24 (684),
+       a wider round 2 stopped at pass 16 (1,944); final stage by hand on round 1's database; no sign-off
      - -2.6 in the ECO before routing (no wire on new nets); -399.5 on wires extracted after round 1
      - -13,001 (after round 1, extracted)
      - +0.1 in the ECO before routing; -7.6 after round 1, extracted (worst of SS and FF)

@@ -106,6 +106,22 @@ other net held (195 nets routed, 75,729 held)::
 Routing only the named nets, with their neighbours held, made things worse than round 1. Round 2 was stopped by
 hand in pass 24, and round 1's database was kept.
 
+A wider round 2 (commit 4b224e3)
+---------------------------------
+
+Round 2 was then run again from round 1's database with the later rounds of commit 4b224e3, which route every
+signal net of the cells within 2 um of each violation beside the nets named. The stopped round 2 had taken the
+guides of the 60 kept nets among the named ones out of the guide file, so they were put back by hand from the
+route stage's database before the start. It routed 3,750 nets (3,706 named or near a violation), with 72,174
+held::
+
+    pass    0      1      2     3     4     5     6     7     8     9    10    11    12    13    14    15
+          23074  12012  11933  8391  7431  6619  6273  5946  5723  5382  3824  2772  2449  2152  1957  1944
+
+It was stopped by hand in pass 16, about 80 minutes in (about 13 of them paused for a CI run and the guard
+runs below), still far above round 1's 163. In the densest spot, routing all the nets around each violation again
+starts from a nearly empty region and converges slowly; whether it ends below round 1 was not seen.
+
 Result on extracted wires
 =========================
 
@@ -163,7 +179,8 @@ Findings and next
 - Held nets remove DRT-1231, and the ECO's routing now runs to its end; its first round on run top-r9's
   database leaves 163 violations, most in the densest spot of the south band.
 - Main now routes later rounds on every net of the cells within 2 um of each violation (commit 4b224e3). A tile
-  trial took 3 violations to 0 in one such round; at the top it is being tried (below, if it finished).
+  trial took 3 violations to 0 in one such round; at the top it stood at 1,944 violations after 16 passes when
+  stopped. The rounds do not cure the hot spot; fewer cells there would.
 - The ECO's sizing must count the wires of the nets it makes. In a probe on the tile's final database with its
   SPEF, a buffer that ``insert_buffer`` placed at (5, 5) um left its new net with no wire capacitance, with or
   without ``estimate_parasitics -placement`` before and after the insertion, so the repair commands see new nets
