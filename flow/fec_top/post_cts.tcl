@@ -224,6 +224,12 @@ utl::info FLW 702 "axi_clk balancing delay: [llength $cell_stages] BUFx2 and [ll
 
 # The port delays count from a reference register on each tree, so they move with the balancing delay.
 
+# Scan chains ordered by clock arrival (scan_order.tcl), before hold repair, so that no hop from an earlier to a
+# later leaf needs delay cells
+source [file join [file dirname $::env(TOP_FLOW_SDC)] scan_order.tcl]
+scan_order::order_chains $::env(TOP_SCAN_CHAINS) 20.0
+estimate_parasitics -placement
+
 # Test nets
 # func.sdc holds scan_mode and scan_in at 0, and repair leaves a net under case analysis alone, so the scan_mode
 # net to every clock gate and clamp (about 1,300 pins) and the scan_in nets came out unbuffered. The ports that
@@ -232,6 +238,42 @@ utl::info FLW 702 "axi_clk balancing delay: [llength $cell_stages] BUFx2 and [ll
 source [file join [file dirname $::env(TOP_FLOW_SDC)] port_buffers.tcl]
 add_port_buffers BUFx4_ASAP7_75t_R
 unset_case_analysis [get_ports {scan_mode scan_in[*]}]
+repair_design
+
+# The repair above sized one BUFx24 to drive 52 clock gate SE pins over 34 x 47 um, which run top-r9's routed
+# wires took to 0.404 ns of slew at SS. Every net of the scan_mode tree has its loads split into groups of at
+# most 12 within 20 um (split_nets.tcl), and the tree is repaired again.
+source [file join [file dirname $::env(TOP_FLOW_SDC)] split_nets.tcl]
+proc scan_mode_nets {} {
+  set nets {}
+  set queue [get_nets [[[[ord::get_db_block] findBTerm scan_mode] getNet] getName]]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [dict exists $nets [get_full_name $net]] } {
+      continue
+    }
+    dict set nets [get_full_name $net] $net
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if { [regexp {^BUF} [get_property [get_property $cell liberty_cell] name]] } {
+        lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  return [dict values $nets]
+}
+set test_buffers 0
+set test_nets 0
+foreach net [scan_mode_nets] {
+  set added [split_loads $net test_split]
+  if { $added } {
+    incr test_buffers $added
+    incr test_nets
+  }
+}
+utl::info FLW 763 "scan_mode tree: loads of $test_nets nets split among $test_buffers BUFx6f"
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_mode scan_in[*]}]
 

@@ -150,7 +150,8 @@ top-image: top-place
 		$(TOP_ROOT)/runs/img/fec_top_place.png
 
 # Clock trees, the axi_clk balancing delay and timing repair
-TOP_CTS_IN = $(TOP_STAMPS)/place $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/hold_cells.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/cts_report.tcl $(TOP_SDC_FILES) $(TOP_ROOT)/flow/common/rc.tcl
+TOP_CTS_IN = $(TOP_STAMPS)/place $(addprefix $(TOP_FLOW)/,pre_cts.tcl clock_tree.tcl post_cts.tcl hold_cells.tcl \
+	port_buffers.tcl cts_report.tcl scan_order.tcl split_nets.tcl) $(TOP_SDC_FILES) $(TOP_ROOT)/flow/common/rc.tcl
 
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_CTS_IN),$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts && \
@@ -176,7 +177,7 @@ top-route: top-cts
 # Slew, setup and hold repair on the extracted wires of the routed top, then incremental routing in up to four
 # rounds, each in a session of its own, and fill
 TOP_ECO_IN = $(TOP_STAMPS)/route $(addprefix $(TOP_FLOW)/,eco_setup.tcl eco.tcl held_nets.tcl eco_route.tcl \
-	eco_finish.tcl hold_cells.tcl) $(TOP_SDC_FILES)
+	eco_finish.tcl hold_cells.tcl split_nets.tcl) $(TOP_SDC_FILES)
 
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_ECO_IN),cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb && \
