@@ -205,7 +205,7 @@ set root_net $net
 
 # Branches
 # The tile clock pins are the latest sinks, since every tile register follows its pin by the tile's own
-# insertion delay, so the root drives only the two tile branches and a hub beside it. The hub feeds one buffer
+# insertion delay, so the root drives only the tile branches and a hub beside it. The hub feeds one buffer
 # in the middle of each half of the beat gates and one at the north end of the middle channel. Each beat half
 # feeds one buffer per quarter of the beat gates, and the delay of a quarter's 16 gates is made up ahead of that
 # buffer, so that they share one chain.
@@ -215,8 +215,13 @@ proc halves {iterms} {
   return [list [lmap pair [lrange $sorted 0 $half-1] { lindex $pair 0 }] \
     [lmap pair [lrange $sorted $half end] { lindex $pair 0 }]]
 }
-foreach side {west east} gates [halves $tile_gates] {
-  add_buffer core_clock_tile_$side BUFx24_ASAP7_75t_R {*}[centre $gates] $root_net $gates
+# The tile gates hang from one buffer per quarter of the row. One buffer per half drove four gates and, after
+# the tree stage, their enable registers over 150 um, 70.2 ps of clock slew at TT at the far ones in run top-r9's
+# sign-off against 60.
+foreach side {west east} half [halves $tile_gates] {
+  foreach gates [halves $half] index {0 1} {
+    add_buffer core_clock_tile_$side$index BUFx24_ASAP7_75t_R {*}[centre $gates] $root_net $gates
+  }
 }
 set hub_net [add_buffer core_clock_hub BUFx24_ASAP7_75t_R [expr { $middle_x + 2.0 }] $south_y $root_net {}]
 set beat_quarters {}
