@@ -14,7 +14,8 @@ close $figures
 # of the lane counters' clock gates: one BUFx24 drives 52 of them spread over 34 x 47 um (0.404 ns at SS against
 # 0.32), and the repair gave up on such nets (RSZ-0075, makeBufferedNet failed). Here the loads of each such
 # signal net are halved along the longer side of their box until each group holds at most 12 loads within
-# 20 um, and each group gets a BUFx6f at its centre. Clock nets are left to the tree.
+# 20 um, and each group gets a BUFx6f at its centre (split_nets.tcl). Clock nets are left to the tree.
+source [file join [file dirname $::env(TOP_FLOW_SDC)] split_nets.tcl]
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -31,26 +32,7 @@ proc slew_violators {} {
   return [dict keys $pins]
 }
 
-proc load_groups { loads } {
-  # loads: list of {name x y}, in microns
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $loads] <= 12 && $width + $height <= 20.0 } {
-    return [list $loads]
-  }
-  if { [llength $loads] < 2 } {
-    return [list $loads]
-  }
-  set index [expr { $width >= $height ? 1 : 2 }]
-  set sorted [lsort -real -index $index $loads]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [load_groups [lrange $sorted 0 [expr { $half - 1 }]]] [load_groups [lrange $sorted $half end]]]
-}
-
 proc split_slow_nets {} {
-  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
   set nets {}
   foreach name [slew_violators] {
     set pin [get_pins -quiet $name]
@@ -70,28 +52,11 @@ proc split_slow_nets {} {
   set buffers 0
   set split 0
   foreach name [dict keys $nets] {
-    set net [dict get $nets $name]
-    if { [llength [get_pins -quiet -of_objects $net -filter "direction == output"]] != 1 } {
-      continue
+    set added [split_loads [dict get $nets $name] slew_split]
+    if { $added } {
+      incr buffers $added
+      incr split
     }
-    set loads {}
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      lappend loads [list [get_full_name $pin] [expr { double([$box xCenter]) / $microns }] \
-        [expr { double([$box yCenter]) / $microns }]]
-    }
-    set groups [load_groups $loads]
-    if { [llength $groups] < 2 } {
-      continue
-    }
-    foreach group $groups {
-      set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
-      set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
-      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [lmap load $group { lindex $load 0 }] \
-        -buffer_name slew_split -location [list $x $y]
-      incr buffers
-    }
-    incr split
   }
   utl::info FLW 765 "ECO: loads of $split nets over the slew limit split among $buffers buffers"
 }
@@ -169,6 +134,46 @@ foreach instance [$block getInsts] {
   dict set before [$instance getName] [list [$instance getLocation] [[$instance getMaster] getName]]
 }
 
+# Wire load of new nets
+# A net made after the SPEF was read has no parasitics, and the resizer counts no wire on it: run top-r10's ECO
+# sized a wire buffer that then drove 50.7 fF, and a hold cell that saw 561 ps of slew once routed. Each new net
+# gets its pins' half perimeter at 0.2 fF/um as wire load, and the repair runs again after each edit.
+set ::spef_nets [dict create]
+foreach net [$block getNets] {
+  dict set ::spef_nets [$net getName] 1
+}
+proc load_new_nets {} {
+  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  set total 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [dict exists $::spef_nets [$net getName]] } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      set box [$term getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    foreach term [$net getBTerms] {
+      set box [$term getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    if { [llength $xs] < 2 } {
+      continue
+    }
+    set length [expr { double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $microns }]
+    set_load [expr { 0.2 * $length }] [get_nets [$net getName]]
+    incr count
+    set total [expr { $total + $length }]
+  }
+  utl::info FLW 768 [format "ECO: %d new nets loaded as %.0f um of wire" $count $total]
+}
+
 # Edits
 # Hold misses get delay cells at their endpoints, sized on the extracted wires. The stock hold repair went past
 # 1,300 rounds on run top-r5's routed database on one scan input without inserting a buffer.
@@ -176,17 +181,24 @@ remove_fillers
 global_route -start_incremental
 repair_design_helper
 split_slow_nets
+load_new_nets
+repair_design_helper
 eco_summary "slew repaired"
 # Setup misses on the extracted wires
 # Run top-r9's routed database missed setup by up to 97.4 ps, on the deinterleave paths into the tiles behind
 # weak drivers of the flag fanout nets (a BUFx5 driving 35 loads, 58.9 fF, 237 ps of slew at SS). The repair sizes
 # and buffers them as the global-route stage does, before the hold cells, whose sizing counts the setup they cost.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -max_iterations 300 -verbose
+load_new_nets
+repair_design_helper
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -max_iterations 300
+load_new_nets
 eco_summary "setup repaired"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source [file join [file dirname $::env(TOP_FLOW_SDC)] hold_cells.tcl]
 set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 fix_hold_at Routed [hold_endpoints 0] $hold_cells 0 {}
+load_new_nets
 eco_summary "hold cells"
 shorten_hold_chains $hold_cells
 eco_summary repaired
