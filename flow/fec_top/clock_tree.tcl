@@ -148,7 +148,10 @@ set row_south [tcl::mathfunc::min {*}[lmap tile $tiles { [$tile getBBox] yMin }]
 set row_north [tcl::mathfunc::max {*}[lmap tile $tiles { [$tile getBBox] yMax }]]
 lassign [lmap value [list $row_west $row_east $row_south $row_north] { expr { $value / double($microns) } }] \
   row_west row_east row_south row_north
-set south_y [expr { $row_south - 4.0 }]
+# The trunk, root and hub run 12 um below the tile row, the hub 8 um east of the root. At 4 um and 2 um, run
+# top-r9's root, hub and their feeders sat together in the band's top row at the tiles' edge, where its VDD drop
+# peaked (2.22% against 2.1).
+set south_y [expr { $row_south - 12.0 }]
 set north_y [expr { $row_north + 6.0 }]
 set middle_x [expr { ($row_west + $row_east) / 2.0 }]
 
@@ -223,7 +226,7 @@ foreach side {west east} half [halves $tile_gates] {
     add_buffer core_clock_tile_$side$index BUFx24_ASAP7_75t_R {*}[centre $gates] $root_net $gates
   }
 }
-set hub_net [add_buffer core_clock_hub BUFx24_ASAP7_75t_R [expr { $middle_x + 2.0 }] $south_y $root_net {}]
+set hub_net [add_buffer core_clock_hub BUFx24_ASAP7_75t_R [expr { $middle_x + 8.0 }] $south_y $root_net {}]
 set beat_quarters {}
 foreach side {west east} gates [halves $beat_gates] {
   set half_net [add_buffer core_clock_beat_$side BUFx24_ASAP7_75t_R {*}[centre $gates] $hub_net {}]
