@@ -63,6 +63,7 @@ endef
 
 .PHONY: top-views top-synth top-floorplan top-place top-grt top-upf top-upf-test top-timing top-image top-bumps
 .PHONY: top-bumps-check top-check-floorplan top-check-floorplan-test top-fec-off-check top-all top-eco
+.PHONY: top-cts top-groute top-route top-final
 
 top-views:
 	@for view in $(TOP_TILE_VIEWS); do \
@@ -167,12 +168,20 @@ TOP_ORFS_ROUTE = taskset -c $(TOP_ROUTE_CPUS) $(MAKE) --no-print-directory -C $(
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FEC_ROOT=$(TOP_ROOT) \
 	TILE_ABSTRACT=$(TILE_ABSTRACT) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION)
-TOP_ROUTE_IN = $(TOP_STAMPS)/cts $(TOP_FLOW)/pre_global_route.tcl $(TOP_ROOT)/flow/common/connect.tcl \
-	$(TOP_FLOW)/route.mk
+# Global and detailed routing are stages of their own, since detailed routing takes hours and starts from the
+# saved global-route database.
+TOP_GROUTE_IN = $(TOP_STAMPS)/cts $(TOP_FLOW)/pre_global_route.tcl $(TOP_ROOT)/flow/common/connect.tcl
 
-top-route: top-cts
-	$(call top_stage,route,$(TOP_ROUTE_IN),$(TOP_ORFS) clean_route && $(TOP_ORFS_ROUTE) do-route && \
-		cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb,$(TOP_RESULTS)/5_route_routed.odb)
+top-groute: top-cts
+	$(call top_stage,groute,$(TOP_GROUTE_IN),$(TOP_ORFS) clean_route && $(TOP_ORFS_ROUTE) do-5_1_grt,\
+		$(TOP_RESULTS)/5_1_grt.odb)
+
+TOP_ROUTE_IN = $(TOP_STAMPS)/groute $(TOP_ROOT)/flow/common/connect.tcl $(TOP_FLOW)/route.mk
+
+top-route: top-groute
+	$(call top_stage,route,$(TOP_ROUTE_IN),$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route \
+		do-5_route.sdc && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb,\
+		$(TOP_RESULTS)/5_route_routed.odb)
 
 # Slew, setup and hold repair on the extracted wires of the routed top, then incremental routing in up to four
 # rounds, each in a session of its own, and fill
