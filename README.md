@@ -121,7 +121,7 @@ The flow, stage by stage (each stage saves its database and runs again only when
 
     make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final
     make tile-abstract TILE_ABSTRACT_FROM=final
-    make top-synth top-floorplan top-place top-cts top-route top-eco top-final
+    make top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final
     signoff run signoff/fec_tile.toml
     signoff run signoff/fec_top.toml
 
