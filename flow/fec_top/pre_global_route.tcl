@@ -1,14 +1,10 @@
 # Global routing capacity
 # About 2,050 deinterleave wires cross the middle of the tile row on M4 and M6 in the south band and on M6 over
-# the tiles. Straight runs with few vias need little of the platform's 25% reserve, so M4 to M7 keep 10%. With
-# 10% on M2 and M3 as well, run top-r9's global route had no overflow at 10% usage, yet its detailed router
-# started from 36,408 violations and took 4 h 36 min, 2 h 10 min of it in the first three passes. With half of
-# M2 and 35% of M3 reserved, the same tree routed globally without overflow after 24 extra rounds (42 min, 20%
-# more wire), which leaves more of the pin layers to pin access. The placer reads the same setting, so it
-# changes only here.
+# the tiles. Straight runs with few vias need little of the platform's 25% reserve, and the tile routed clean
+# with 10%. Run top-r11 reserved half of M2 and 35% of M3 here: global route ended without overflow after 53
+# minutes, but the repair that follows crawled (22,000 of 74,717 nets in 25 minutes) and was stopped. The placer
+# reads the same setting, so it changes only here.
 set_global_routing_layer_adjustment M2-M7 0.10
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
 
 # Layer RC matched to extraction
 # On run top-r9, 5,792 signal nets of 50 um or more were compared between this stage's estimates and sign-off's
