@@ -314,7 +314,9 @@ ports have 2 ns outside on each side. Outside test both ``scan_mode`` and ``scan
      - 45
 
 That makes 27 chains and 26,954 flops (26,946 in run top-r5). The scan flops have only an inverted output, so a
-value inverts at each step along a chain. The order of every chain comes with the netlists. The shift simulation
+value inverts at each step along a chain. The order of every chain comes with the netlists. From run top-r11 on,
+the top's chains are ordered again by clock arrival once its clock tree is built (latest first), so a top chain
+no longer follows the placement's order. The shift simulation
 of both levels passed on the final netlists of run top-r5 and of run top-r9 (in run top-r9 the capture changed
 8,919 flops of the top).
 

@@ -189,3 +189,15 @@ file.
      - 163 (router, round 1)
      - not recorded
      - top-r10-eco-rounds.rst
+   * - top-r11
+     - fec_top
+     - tree stage on run top-r9's placement (scan chains by clock arrival, ``scan_mode`` nets split, quarter tile
+       branches, root moved), global route with estimates matched to extraction (r11b: 10% reserve; a 50% M2
+       reserve stopped in its repair), detailed-routing trials stopped after pass 1 (r11b) and pass 0 (r11c)
+     - -33.2 (tree), -21.9 (global route, matched estimates)
+     - -278 (tree)
+     - -3.0 (tree)
+     - 0
+     - 11,782 (router, r11b after pass 1)
+     - not recorded
+     - top-r11-tree-and-estimates.rst

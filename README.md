@@ -24,7 +24,10 @@ and in run top-r10 its routing no longer stopped on the same database, but its f
 violations, and on the wires extracted after routing its setup fell to -399.5 ps against the route stage's
 -97.4 ps; its worst paths run through cells that it added and had sized with no wire on their nets. The stage now fails when its routing
 leaves a violation or its slack falls below the route stage's, so `make signoff` still stops there on the top.
-Each open item is
+Run top-r11 moved fixes ahead of routing: scan chains ordered by clock arrival, the `scan_mode` nets split into
+local groups, the tile gates on one clock branch per quarter of the row, the clock root moved off the band's top
+row, and global-route estimates matched to run top-r9's extraction. It went through the tree stage and global
+route, and its detailed routing was tried but not finished (`runs/top-r11-tree-and-estimates.rst`). Each open item is
 listed below and in `signoff/pending` with its figure and cause, and the runs are recorded in `runs/`.
 
 ## Targets and results
@@ -59,7 +62,7 @@ those of `fec_tile` are from its `--release` sign-off in run top-r9 at commit f6
 
 | item | figure | cause and state |
 |---|---|---|
-| routed ECO stage (`make top-eco`) | run top-r10: first routing round (2,715 changed nets, 73,165 held) 163 violations after pass 20, 104 of them within x = 400 to 410, y = 20 to 30 um; setup -399.5 ps and hold -7.6 ps on the wires extracted after it, against -97.4 and -72.2 ps before the ECO | Holding the kept nets removed run top-r9's DRT-1231. The violations sit in the densest spot of the south band (486 cells in 14 x 8 um, 228 of them the tree stage's hold cells on scan hops between beat registers of different module slices), where the ECO put 11 cells. A second round on the 151 named nets alone ended worse (684 when stopped); later rounds now route every net of the cells within 2 um of each violation, and such a round stood at 1,944 violations after 16 passes when stopped. The timing loss comes from sizing without wires on the new nets: the worst path runs through an ECO wire buffer driving 50.7 fF and an ECO hold cell with 561 ps of input slew. |
+| routed ECO stage (`make top-eco`) | run top-r10: first routing round (2,715 changed nets, 73,165 held) 163 violations after pass 20, 104 of them within x = 400 to 410, y = 20 to 30 um; setup -399.5 ps and hold -7.6 ps on the wires extracted after it, against -97.4 and -72.2 ps before the ECO | Holding the kept nets removed run top-r9's DRT-1231. The violations sit in the densest spot of the south band (486 cells in 14 x 8 um, 228 of them the tree stage's hold cells on scan hops between beat registers of different module slices), where the ECO put 11 cells. A second round on the 151 named nets alone ended worse (684 when stopped); later rounds now route every net of the cells within 2 um of each violation, and such a round stood at 1,944 violations after 16 passes when stopped. The timing loss comes from sizing without wires on the new nets: the worst path runs through an ECO wire buffer driving 50.7 fF and an ECO hold cell with 561 ps of input slew. The ECO now loads each net that it makes with its half perimeter at 0.2 fF/um and repairs again (commit d334ed1); that has been tried only on a probe buffer, not on a routed run. |
 | top setup and hold (`fec_top:slack`) | run top-r9 sign-off: setup -97.4 ps at SS (287 endpoints), hold -72.2 ps at SS, -59.1 ps at FF (153 endpoints), -72.8 ps in shift, `axi_arready` -49.1 ps in shift at TT | The setup misses run from the flag copies through weak fanout buffers (a BUFx5 driving 35 loads with 237 ps of slew) into tiles 0 and 1. Before routing, the ECO's setup repair read -2.6 ps and its 246 delay cells +0.1 ps of hold; the cells first cost -33.4 ps of setup at `u_csr.irq_status[2]`, since `hold_cells.tcl` judges a cell's setup cost from one sample endpoint (132 ps charged, 194 ps there), and the ECO now shortens each chain whose endpoint misses setup (five sizes in run top-r10). Those figures count no wire on the new nets; after routing they were -399.5 and -7.6 ps (run top-r10). |
 | top clocks (`fec_top:clocks`) | run top-r9 sign-off: port registers up to 67.5 ps from the mean at SS (505 over 44.4 ps), 50.0 ps at TT; clock slew 70.2 ps at TT (4 pins) | The tree stage read 39.8 ps and 78.7 ps of slew at SS on estimated wires. On extracted wires the worst register's clock ends in two BUFx24 levels below its beat gate, the last taking 75 ps to 11 registers spread along the band, the spread that also gives the gates their lead. The slew sits at the tile gates' enable registers on the west tile branch. |
 | top slew (`fec_top:electrical`) | run top-r9 sign-off: 36 pins over 0.32 ns at SS, worst 0.404 ns | The worst are the scan enable pins of the lane counters' clock gates, on a net where one BUFx24 drives 52 gate SE pins spread over 34 x 47 um. The ECO's repair on extracted wires leaves 34 misses on two nets; in run top-r10 the ECO split their loads among 25 BUFx6f (0 misses before routing), and after its routing the extracted wires showed 61 misses, not read one by one and not judged by sign-off. |
