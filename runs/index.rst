@@ -196,7 +196,7 @@ file.
        reserve stopped in its repair), detailed-routing trials stopped after pass 1 (r11b) and pass 0 (r11c)
      - -33.2 (tree), -21.9 (global route, matched estimates)
      - -278 (tree)
-     - -3.0 (tree)
+     - -3.0 (tree), -22.4 (global route, matched estimates)
      - 0
      - 11,782 (router, r11b after pass 1)
      - not recorded

@@ -191,8 +191,9 @@ Guides with half of M2 and 35% of M3 reserved (run top-r11c)
 
 Run top-r11b's repaired database was routed globally again with the larger reserve, after its repair, as guides
 for detailed routing only (52 min 49 s, no overflow, 1,630,623 um against 1,493,103). On these guides the
-estimates read setup at -53.8 ps (TNS -731.3 ps), against -21.9 ps on run top-r11b's own, and hold at -27.7 ps
-(hold was not read on run top-r11b's guides)::
+estimates read setup at -53.8 ps (TNS -731.3 ps) and hold at -27.7 ps, against -21.9 ps (TNS -112.7 ps) and
+-22.4 ps on run top-r11b's own (read afterwards in a session of its own; hold is repaired after the tree and in
+the ECO, not at global route)::
 
     [INFO DRT-0199]   Number of violations = 25336.
     [INFO DRT-0267] cpu time = 05:11:48, elapsed time = 00:24:22, memory = 29899.52 (MB), peak = 34216.81 (MB)
