@@ -170,10 +170,15 @@ TOP_ORFS_ROUTE = taskset -c $(TOP_ROUTE_CPUS) $(MAKE) --no-print-directory -C $(
 	DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION)
 # Global and detailed routing are stages of their own, since detailed routing takes hours and starts from the
 # saved global-route database.
-TOP_GROUTE_IN = $(TOP_STAMPS)/cts $(TOP_FLOW)/pre_global_route.tcl $(TOP_ROOT)/flow/common/connect.tcl
+# After the repair, regroute.tcl routes the repaired database again with more of M2 and M3 reserved, as the guides
+# of detailed routing.
+TOP_GROUTE_IN = $(TOP_STAMPS)/cts $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/regroute.tcl \
+	$(TOP_ROOT)/flow/common/connect.tcl
 
 top-groute: top-cts
-	$(call top_stage,groute,$(TOP_GROUTE_IN),$(TOP_ORFS) clean_route && $(TOP_ORFS_ROUTE) do-5_1_grt,\
+	$(call top_stage,groute,$(TOP_GROUTE_IN),$(TOP_ORFS) clean_route && $(TOP_ORFS_ROUTE) do-5_1_grt && \
+		cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_repaired.odb && \
+		$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_FLOW)/regroute.tcl RUN_LOG_NAME_STEM=5_1_regroute,\
 		$(TOP_RESULTS)/5_1_grt.odb)
 
 TOP_ROUTE_IN = $(TOP_STAMPS)/groute $(TOP_ROOT)/flow/common/connect.tcl $(TOP_FLOW)/route.mk
