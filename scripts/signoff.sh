@@ -56,7 +56,13 @@ step signoff-tile taskset -c 1-7 bash -c "$(declare -f signoff_pass); signoff_pa
 tile_signoff=$!
 step top-layout make --no-print-directory top-final TOP_ROUTE_CPUS=0-14 TOP_ROUTE_THREADS=15
 wait "$tile_signoff"
-step signoff-top signoff_pass signoff/fec_top.toml -j 12
+# A top whose layout step failed is not signed off, since build/ may still hold an earlier run's final database
+if grep -q "^PASS top-layout" "$results"; then
+    step signoff-top signoff_pass signoff/fec_top.toml -j 12
+else
+    echo "FAIL signoff-top" >>"$results"
+    echo "FAIL signoff-top: not run, since the top's layout step failed"
+fi
 
 fi
 
