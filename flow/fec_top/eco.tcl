@@ -307,6 +307,60 @@ if { [dict size $bins] } {
 }
 utl::info FLW 756 "ECO: $neighbours kept nets cross a new or changed cell on M1 or M2"
 
+# Detoured nets
+# The route stage's guides are routed again after the repair with half of M2 and 35% of M3 reserved
+# (regroute.tcl). In run top-r12 that gave 277 signal nets of at most four pins a routed length over twice their
+# half perimeter plus 30 um, against none in run top-r9: a NOR2x1 39 um from its tile pin was routed over 230 um,
+# up on M7 across the tile row and back, with 809 ps of slew at the pin at SS. The slew repair cannot mend such a
+# net (RSZ-0075), and 275 of its 278 misses were these nets. They lose their wires and are routed again here.
+proc routed_length { wire } {
+  set length 0
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while { [$iterator getNextPath $path] } {
+    while { [$iterator getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { ![$shape isVia] } {
+        incr length [expr { max([$shape getDX], [$shape getDY]) }]
+      }
+    }
+  }
+  return $length
+}
+proc half_perimeter { net } {
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if { [llength $xs] < 2 } {
+    return -1
+  }
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+    - [tcl::mathfunc::min {*}$ys] }]
+}
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set detoured 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net isSpecial] || [$net getSigType] != "SIGNAL" || $wire == "NULL" || [dict exists $touched [$net getName]] } {
+    continue
+  }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 4 } {
+    continue
+  }
+  set hpwl [half_perimeter $net]
+  if { $hpwl >= 0 && [routed_length $wire] > 2 * $hpwl + 30 * $unit } {
+    dict set touched [$net getName] $net
+    incr detoured
+  }
+}
+utl::info FLW 781 "ECO: $detoured nets of at most four pins routed over twice their half perimeter plus 30 um, routed again"
+
 # Nets that the route stage left in violation
 # The detailed router's last passes on run top-r9 held one M2 short between two signal nets for passes 16 to 21
 # and beyond. Kept nets keep no guides below, so such a violation would stay. The signal nets that the route
