@@ -201,3 +201,15 @@ file.
      - 11,782 (router, r11b after pass 1)
      - not recorded
      - top-r11-tree-and-estimates.rst
+   * - top-r12
+     - fec_top
+     - detailed routing of run top-r11's tree on guides routed again with half of M2 and 35% of M3 reserved (0
+       violations after pass 7, 1 h 48 min), the routed ECO (round 1: 5 violations; round 2 stopped; refused by
+       its guard at -169.3 ps of setup), final stage by hand on the route stage's database, sign-off
+     - -76.5 (sign-off); -169.3 on the ECO's extracted wires
+     - -4,488 (sign-off)
+     - -62.2 (sign-off); -9.8 at SS on the ECO's extracted wires
+     - 0
+     - 0 (router); sign-off routing: 0 (routing and LVS pass but for their pending rows)
+     - not recorded
+     - top-r12-route-eco-signoff.rst

@@ -8,53 +8,52 @@ sit on the switchable rail VDD_FEC. The always-on top (`fec_top`) registers the 
 every tile output, counts corrected symbols on each of the 128 lanes, sequences the tile power and serves its CSRs
 over AXI4-Lite.
 
-![fec_top of run top-r9 after routing, not signed off](runs/img/fec_top_r9_final.png)
+![fec_top of run top-r12 after routing, not signed off](runs/img/fec_top_r12_final.png)
 
-*`fec_top` of run top-r9 (800 x 200 um, the eight tiles in the middle row), from the route stage's database with
+*`fec_top` of run top-r12 (800 x 200 um, the eight tiles in the middle row), from the route stage's database with
 fill, as its sign-off read it. It is not a release.*
 
 **The design is not signed off, and release 1.0 has not been made.** `fec_tile` passes sign-off with the release
-bars (`signoff run --release`, run top-r9, from a clean checkout of commit f6025be). `fec_top` gave SIGNOFF FAIL in
-run top-r9 (commit 5a38a2d, `signoff run signoff/fec_top.toml --record`): 23 checks passed, DRC and the grid among
-them; routing and LVS failed on one M2 short, and slack, clocks, electrical and ir are open (on the pending list).
-That sign-off read the route stage's database. The routed ECO stage, which repairs setup, hold and slew on the
-extracted wires and routes the changed nets again, stopped in run top-r9 with DRT-1231 (a pin without an access
-point on a net it had not been asked to route). It now holds every other net as special wiring while it routes,
-and in run top-r10 its routing no longer stopped on the same database, but its first round left 163 router
-violations, and on the wires extracted after routing its setup fell to -399.5 ps against the route stage's
--97.4 ps; its worst paths run through cells that it added and had sized with no wire on their nets. The stage now fails when its routing
-leaves a violation or its slack falls below the route stage's, so `make signoff` still stops there on the top.
-Run top-r11 moved fixes ahead of routing: scan chains ordered by clock arrival, the `scan_mode` nets split into
-local groups, the tile gates on one clock branch per quarter of the row, the clock root moved off the band's top
-row, and global-route estimates matched to run top-r9's extraction. It went through the tree stage and global
-route, and its detailed routing was tried but not finished (`runs/top-r11-tree-and-estimates.rst`). Each open item is
-listed below and in `signoff/pending` with its figure and cause, and the runs are recorded in `runs/`.
+bars (`signoff run --release`, run top-r9, from a clean checkout of commit f6025be), and its sign-off passed again
+in run top-r12. `fec_top` gave SIGNOFF FAIL in run top-r12 (commit 5d2dad6, `signoff run signoff/fec_top.toml
+--record`, on the route stage's database with the final stage run by hand): DRC and LVS pass, the detailed router
+left no violation, and slack, electrical, ir and clocks are open (on the pending list); routing and LVS report FAIL
+only because their pending rows, which they no longer need, were still listed (removed since).
+Run top-r12's detailed routing took 1 h 48 min to zero violations (run top-r9: 4 h 36 min to one), on guides
+routed again after the repair with half of M2 and 35% of M3 reserved. Those guides sent 277 short nets of the
+deinterleave round the congested south band, up to M7 over the tile row: they carry 353 of the slew misses (up
+to 0.81 ns at tile inputs) and the setup misses into the tiles. The routed ECO stage, which repairs slew, setup
+and hold on the extracted wires and routes the changed nets again, took hold from -85.1 to -9.8 ps, but its
+routing of the detoured nets found the same detours, setup fell to -169.3 ps and its first routing round left five
+violations, so its guards refused its database and `make signoff` still stops there on the top
+(`runs/top-r12-route-eco-signoff.rst`). Each open item is listed below and in `signoff/pending` with its figure and
+cause, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
-Figures of `fec_top` are from the sign-off of run top-r9 at commit 5a38a2d unless the run column says otherwise;
+Figures of `fec_top` are from the sign-off of run top-r12 at commit 5d2dad6 unless the run column says otherwise;
 those of `fec_tile` are from its `--release` sign-off in run top-r9 at commit f6025be.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.889 ps) | tile: setup +10.7 ps at SS, hold +11.0 ps at FF; top: setup -97.4 ps at SS (287 endpoints), hold -72.2 ps at SS and -59.1 ps at FF (open) | top-r9 |
+| core clock | 1.125 GHz (888.889 ps) | tile: setup +10.7 ps at SS, hold +11.0 ps at FF; top: setup -76.5 ps at SS (219 endpoints), hold -85.1 ps at SS and -62.2 ps at FF (open) | top-r9 (tile), top-r12 |
 | latency, module beat to stream | at most 8 cycles, fixed | 6 (`FIGURE latency_cycles`) | bench `+test=sustained`, top-r9 sign-off |
 | stream payload rate, beats on 8 of 9 cycles | at least 3,711 Gb/s | 3,711.9995 Gb/s (3712 as sign-off rounds it) | bench `+test=sustained` |
 | tile size | 18,500 cells at most (about twice the synthesis count) | 9,237 cells at synthesis, 10,915 placed and routed (`LANES` = 2) | top-r6 |
 | top's own size | 85,000 cells at most (about twice the synthesis count) | 42,123 cells at synthesis; sign-off's size check passes | top-r9 |
 | tile outline and starting utilization | 1:2, 54% | 40.014 x 80.028 um, 53.6% | tile-r1 |
 | channels between tiles | at most 10 um | 9.954 um | top-r1 |
-| SLVT share | at most 25% per level | tile 0% of 10,919 routed instances; top 2.19% of 68,221 routed (`scripts/check_slvt.py`) | top-r9 |
+| SLVT share | at most 25% per level | tile 0% of 10,919 routed instances; top 2.52% of 68,018 routed (`scripts/check_slvt.py`) | top-r9 (tile), top-r12 |
 | static IR drop, tile share | 0.3% | 0.185% (1.29 mV, VDD) | top-r9 |
-| static IR drop, top share | 2.1% on VDD and VDD_FEC | VDD 2.22% at the `core_clk` root (open), VDD_FEC 1.92%, VSS 1.67%; VDD_FEC with the tile's share 2.11% against 2.4% | top-r9 |
-| clock spread at the port registers | 44.4 ps from the mean | 67.5 ps at SS (505 of 7,897 over), 50.0 ps at TT, FF within (open) | top-r9 |
-| clock slew | 60 ps at TT | 70.2 ps at a tile gate's enable register, 4 pins over (open) | top-r9 |
-| slew | 0.32 ns | 36 pins over at SS, worst 0.404 ns on the lane counters' clock gate scan enables (open) | top-r9 |
+| static IR drop, top share | 2.1% on VDD and VDD_FEC | VDD 2.34% south of tile 4 (open), VDD_FEC 1.92%, VSS 1.61%; VDD_FEC with the tile's share 2.11% against 2.4%; at 1.25 times peak power (122.9 mW) VDD 2.92%, VDD_FEC 2.40% (`scripts/ir_maps.py`) | top-r12 |
+| clock spread at the port registers | 44.4 ps from the mean | 57.2 ps at SS (102 of 7,897 over), TT and FF within (open) | top-r12 |
+| clock slew | 60 ps at TT | within | top-r12 |
+| slew | 0.32 ns | 353 pins over at SS, worst 0.81 ns at tile 4's inputs, on nets that global route detoured (open) | top-r12 |
 | tile routing and DRC | no violation | 0 router violations; sign-off DRC and LVS pass | top-r9 |
-| top routing, DRC and LVS | routed in all three modes, no violation | one M2 short left by the router after its 17 passes (1,361,126 um of wire); sign-off DRC passes, LVS fails on that short (open) | top-r9 |
-| clamps on every tile output | exit criterion 2 | every tile output clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r9, CI step `clamps` |
-| power cycle with tile outputs unknown | exit criterion 3 | passes on the routed top's netlists of runs top-r4, top-r5 and top-r9 once the bench no longer uses Icarus's `$isunknown` on concatenations (see the records); `tests/reset_x` passes | top-r9 |
-| scan shift on the final netlists | full scan | both levels pass: top 27 chains, 26,954 flops, the capture changed 8,919 | top-r9 |
+| top routing, DRC and LVS | routed in all three modes, no violation | 0 router violations after pass 7 (1,436,798 um of wire); sign-off DRC passes, routing and LVS pass but for their pending rows (removed since) | top-r12 |
+| clamps on every tile output | exit criterion 2 | every tile output clamped in the routed top's netlist (`scripts/check_clamps.py`) | top-r12, CI step `clamps` |
+| power cycle with tile outputs unknown | exit criterion 3 | passes on the routed top's netlists of runs top-r4, top-r5, top-r9 and top-r12; `tests/reset_x` passes | top-r12 |
+| scan shift on the final netlists | full scan | both levels pass: top 27 chains, 26,954 flops, the capture changed 9,254 | top-r12 |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; tile 30 of 30 and 15 of 15 | CI at commit a97f2a8, top-r6 (tile) |
 | coverage | 90% of lines and branches | top 99.3% of lines, 99.2% of branches; tile 100% of both | CI at commit a97f2a8, top-r6 (tile) |
 
@@ -62,16 +61,16 @@ those of `fec_tile` are from its `--release` sign-off in run top-r9 at commit f6
 
 | item | figure | cause and state |
 |---|---|---|
-| routed ECO stage (`make top-eco`) | run top-r10: first routing round (2,715 changed nets, 73,165 held) 163 violations after pass 20, 104 of them within x = 400 to 410, y = 20 to 30 um; setup -399.5 ps and hold -7.6 ps on the wires extracted after it, against -97.4 and -72.2 ps before the ECO | Holding the kept nets removed run top-r9's DRT-1231. The violations sit in the densest spot of the south band (486 cells in 14 x 8 um, 228 of them the tree stage's hold cells on scan hops between beat registers of different module slices), where the ECO put 11 cells. A second round on the 151 named nets alone ended worse (684 when stopped); later rounds now route every net of the cells within 2 um of each violation, and such a round stood at 1,944 violations after 16 passes when stopped. The timing loss comes from sizing without wires on the new nets: the worst path runs through an ECO wire buffer driving 50.7 fF and an ECO hold cell with 561 ps of input slew. The ECO now loads each net that it makes with its half perimeter at 0.2 fF/um and repairs again (commit d334ed1); that has been tried only on a probe buffer, not on a routed run. |
-| top setup and hold (`fec_top:slack`) | run top-r9 sign-off: setup -97.4 ps at SS (287 endpoints), hold -72.2 ps at SS, -59.1 ps at FF (153 endpoints), -72.8 ps in shift, `axi_arready` -49.1 ps in shift at TT | The setup misses run from the flag copies through weak fanout buffers (a BUFx5 driving 35 loads with 237 ps of slew) into tiles 0 and 1. Before routing, the ECO's setup repair read -2.6 ps and its 246 delay cells +0.1 ps of hold; the cells first cost -33.4 ps of setup at `u_csr.irq_status[2]`, since `hold_cells.tcl` judges a cell's setup cost from one sample endpoint (132 ps charged, 194 ps there), and the ECO now shortens each chain whose endpoint misses setup (five sizes in run top-r10). Those figures count no wire on the new nets; after routing they were -399.5 and -7.6 ps (run top-r10). |
-| top clocks (`fec_top:clocks`) | run top-r9 sign-off: port registers up to 67.5 ps from the mean at SS (505 over 44.4 ps), 50.0 ps at TT; clock slew 70.2 ps at TT (4 pins) | The tree stage read 39.8 ps and 78.7 ps of slew at SS on estimated wires. On extracted wires the worst register's clock ends in two BUFx24 levels below its beat gate, the last taking 75 ps to 11 registers spread along the band, the spread that also gives the gates their lead. The slew sits at the tile gates' enable registers on the west tile branch. |
-| top slew (`fec_top:electrical`) | run top-r9 sign-off: 36 pins over 0.32 ns at SS, worst 0.404 ns | The worst are the scan enable pins of the lane counters' clock gates, on a net where one BUFx24 drives 52 gate SE pins spread over 34 x 47 um. The ECO's repair on extracted wires leaves 34 misses on two nets; in run top-r10 the ECO split their loads among 25 BUFx6f (0 misses before routing), and after its routing the extracted wires showed 61 misses, not read one by one and not judged by sign-off. |
-| top static drop (`fec_top:ir`) | run top-r9 sign-off: VDD 2.22% (limit 2.1%) | The worst point is at the `core_clk` tree's root near (350.8, 45.6) um, where its four BUFx24 sit among 187 NOR2x1 and 181 BUFx3 of the deinterleave's gating (within 10 um) that the placer packed south of tile 4; VDD_FEC (1.92%) and VSS (1.67%) pass on the new grid. No fix has been run. |
-| top routing and LVS (`fec_top:routing`, `fec_top:lvs`) | run top-r9 sign-off: one M2 short, net36991 to net4098 | The M2 short that the router left after its last pass. The ECO routes those nets again; in run top-r10 its routing left 163 other violations (see the routed ECO stage above). |
-| flat timing (`scripts/flat_timing.tcl`) | run top-r9 (sign-off's netlists and parasitics): setup -134.9 ps at SS into the tiles, -51.8 ps out of them; hold -72.2 ps at SS, -59.1 ps at FF, -76.0 ps in shift at FF | The same hold misses as sign-off, which the ECO's delay cells meet; 37.5 ps more setup miss into the tiles than sign-off reads on the tile's views (see the tile abstract). |
+| routed ECO stage (`make top-eco`) | run top-r12: 2,929 nets routed again with 72,813 held, 5 violations after round 1's pass 20; on the wires extracted after it setup -169.3 ps and hold -9.8 ps at SS against -76.5 and -85.1 ps before, 254 slew misses | Its edits (221 slew buffers, 14 split buffers, 237 cells resized, 216 hold cells) read setup -3.7 ps and hold +0.1 ps before routing, with new nets loaded at 0.2 fF/um of their half perimeter (commit d334ed1). It also routes again the 277 detoured nets (commit 5d2dad6), but its incremental global route sent 206 of them round the same congestion, so the slew misses and the setup misses behind them stayed. A second round (674 nets) was stopped at 24 violations after pass 24, above round 1's 5. Its guards refused the database (FLW-0780), so `make signoff` stops at the top's layout step and does not sign off the top. Run top-r10: 163 violations, setup -399.5 ps. |
+| top setup and hold (`fec_top:slack`) | run top-r12 sign-off (route stage's database): setup -76.5 ps at SS (219 endpoints, -4.488 ns in all), hold -85.1 ps at SS, -62.2 ps at FF (117 endpoints), -85.7 ps in shift, `axi_arready` -67.9 ps in shift at TT | The setup misses run from the flag copies into tiles 2 to 6 over the detoured nets (a NOR2x1 driving 229 um of wire to a tile pin 41 um away). The hold misses are those that the ECO's delay cells meet (+0.1 ps before its routing, -9.8 ps after). Run top-r9: -97.4 and -72.2 ps. |
+| top clocks (`fec_top:clocks`) | run top-r12 sign-off: port registers up to 57.2 ps from the mean at SS (102 of 7,897 over 44.4 ps), the worst `u_beat_in.module_slice[6].slice_data[81]`; TT and FF within; clock slew within 60 ps at TT | Run top-r11's tree (scan order, quarter tile branches, root moved) read 35.5 ps on estimated wires; extracted, the spread grows as in run top-r9 (39.8 ps estimated, 67.5 ps with 505 over extracted). The clock slew miss of run top-r9 (70.2 ps at the tile gates' enable registers) is gone with the quarter branches. The spread on extracted wires has not been traced register by register. |
+| top slew (`fec_top:electrical`) | run top-r12 sign-off: 353 pins over 0.32 ns at SS, worst 0.81 ns at `u_tile4/in_data[354]`; 1 pin over its capacitance limit (48.1 fF against 46.1) | The detoured nets of the guides made with the larger M2 and M3 reserve (277 nets of up to four pins routed over twice their half perimeter plus 30 um; none in run top-r9). Run top-r9: 36 pins, worst 0.404 ns, on the lane counters' clock gate scan enables, which the split of the `scan_mode` nets in run top-r11's tree stage took out. |
+| top static drop (`fec_top:ir`) | run top-r12 sign-off: VDD 2.34% (16.4 mV) at (370.5, 48.3) um (limit 2.1%) | The worst point moved with the trunk, root and hub (12 um below the tile row since run top-r11) to just south of tile 4, among the deinterleave's gating cells. Run top-r9: 2.22% at the root near (350.8, 45.6) um. No fix of the grid itself has been run. |
+| top routing and LVS (`fec_top:routing`, `fec_top:lvs`) | run top-r12 sign-off: routing and LVS pass but for their pending rows, which sign-off asked to remove (removed since) | Run top-r9's M2 short is gone: the route stage ended with no violation. The row stays here until a sign-off with the rows removed shows them passing. |
+| flat timing (`scripts/flat_timing.tcl`) | run top-r12 (sign-off's netlists and parasitics): setup -275.7 ps at SS into the tiles, -33.2 ps out of them; hold -85.1 ps at SS, -62.2 ps at FF, -92.3 ps in shift at FF | The setup miss into the tiles lies on the detoured nets (slew up to 0.81 ns at the tile pins), which the tile's views read with less cost; the hold misses are sign-off's. Run top-r9: -134.9 ps into the tiles. |
 | beat clock gate enables (part of `fec_top:slack`) | run top-r9 tree stage: -36.1 ps at SS, 21 of 64 gates below zero | Each gate leads its registers, spread along the south band, by 132 ps on average. Trials E to J placed registers or flags under their pins; trial I met every enable but took 25% more wire and stopped in global route (GRT-0183), trial J missed by -23.6 ps after global route. None adopted (run top-r9's record). Their slack on the extracted wires was not read from the sign-off. |
 | tile abstract (`make abstract-check`) | run top-r9: the views read 12 to 38 ps better than flat timing on setup into the tiles and 16 to 36 ps better on hold at the tile pins (up to 93.1 ps at one pin) | The views are characterised at realistic edges, each corner in a session of its own and without a driving cell, which brought run top-r5's 171.5 ps down; they still fold the tile's input paths and clock tree into scalar checks. The top's timing at the tile pins is to be judged flat. |
-| release 1.0 (`signoff run --release`, `make handoff`) | tile: SIGNOFF PASS with `--release` (run top-r9, commit f6025be); top: SIGNOFF FAIL (run top-r9) | A release takes `make signoff SIGNOFF_ARGS=--record` from a clean checkout, a commit of `runs/signoff.csv` and `make signoff SIGNOFF_ARGS=--release` at that commit. It waits on the items above. `make handoff` built every view from run top-r9 (32 files, its manifest names the top's sign-off FAIL). |
+| release 1.0 (`signoff run --release`, `make handoff`) | tile: SIGNOFF PASS with `--release` (run top-r9, commit f6025be); top: SIGNOFF FAIL (run top-r12, commit 5d2dad6) | A release takes `make signoff SIGNOFF_ARGS=--record` from a clean checkout, a commit of `runs/signoff.csv` and `make signoff SIGNOFF_ARGS=--release` at that commit. It waits on the items above. `make handoff` built every view from run top-r9 (32 files, its manifest names the top's sign-off FAIL). |
 | insertion delay (plan, not a sign-off check) | 838.6 ps at SS in run top-r8, 826.4 ps in run top-r9's tree stage, against about 450 | The trunk reaches the root at about 375 ps, and the lane counters, the stream banks and the tiles (through their own 249 ps) all come in near 830 ps. |
 
 ## Outlines and RTL freeze
@@ -130,8 +129,8 @@ The flow, stage by stage (each stage saves its database and runs again only when
 
 The tile abstract comes from the placed tile unless `TILE_ABSTRACT_FROM=final` is given, so that CI can place the top
 without routing the tile. Both levels from a clean checkout to GDS, sign-off at both levels and the project's own
-checks on the final netlists (`scripts/signoff.sh`, about eight hours on this machine's 15 cores, of
-them about four and a half in the top's detailed routing; a stopped run goes on from the last stage it saved):
+checks on the final netlists (`scripts/signoff.sh`, about seven hours on this machine's 15 cores, of
+them 1 h 48 min in the top's detailed routing in run top-r12; a stopped run goes on from the last stage it saved):
 
     make signoff
 
@@ -147,8 +146,8 @@ layout stage up to date, since only the record changed, and runs the sign-offs a
 `top-eco` repairs slew, setup and hold on the extracted wires of the routed top and routes the changed nets
 again, with every other net held as special wiring, in up to four rounds, each in an OpenROAD session of its own
 (`eco.tcl`, `eco_route.tcl`, `eco_finish.tcl`). It fails when its routing leaves a violation or its worst setup or
-hold slack on the extracted wires falls below the route stage's. Run top-r10's result fails on both counts (see
-Open items), so `make signoff` does not yet get past it on the top. The hand-off views of both levels, with their manifest, and the check of the tile abstract against
+hold slack on the extracted wires falls below the route stage's. Run top-r12's result fails the slack guard (see
+Open items), so `make signoff` does not yet get past it on the top, and then does not sign off the top. The hand-off views of both levels, with their manifest, and the check of the tile abstract against
 flat timing:
 
     make handoff
