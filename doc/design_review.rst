@@ -22,10 +22,11 @@ the reports of the routed top of run top-r5 and from a reading of the plan as ch
        generated clock on a port gets no source latency, which leaves the divider's 40 to 170 ps out of timing. A
        one-cycle core event sampled on ``axi_clk`` is missed every other time.
      - high
-     - ``axi_clk`` is created on its port and declared related to ``core_clk``. The divider's window is modelled
-       as R12 gives it. A delay after ``u_axi_clk_mux`` brings the AXI sinks to the mean core arrival in the west
-       region. State that the core updates stays in the core domain, read data is registered beside the slave, and
-       the counters sit in the west region.
+     - ``axi_clk`` is created on its port and declared related to ``core_clk``. The divider's window is modelled as
+       R12 gives it. A balancing delay is inserted after ``u_axi_clk_mux``; the crossings are not balanced,
+       and sign-off times each crossing path with the inter-clock uncertainty. State that the core updates
+       stays in the core domain, read data is registered beside the slave, and the counters sit in the west
+       region.
      - sign-off timing of ``fec_top`` in ``func`` and ``fec_off`` at SS and FF, ``scripts/flat_timing.tcl``,
        ``scripts/axi_skew.tcl`` (a measurement of the tree skew at the crossing registers, with no limit)
    * - R2. Scan moves the clamps and ``pwr_fec_en``. The sequencer's clamp and ``pwr_fec_en`` registers are on a
@@ -129,7 +130,8 @@ the reports of the routed top of run top-r5 and from a reading of the plan as ch
      - medium
      - The balancing delay sits after the clock mux. The ``shift`` mode holds only ``scan_mode`` by case analysis
        and leaves ``scan_en`` free, so shift and capture are both timed.
-     - sign-off timing of mode ``shift``, ``scripts/axi_skew.tcl``
+     - sign-off timing of mode ``shift``, ``scripts/axi_skew.tcl`` (a measurement of the tree skew at the crossing
+       registers, with no limit)
    * - R12. The ``axi_clk`` window was charged to launch and capture alike. With a 0 to 150 ps source latency on
        ``axi_clk`` and the AXI port delays counted from it, hold took the early latency at the outside master and
        the late one at the register, although both run on the same divided clock. 972 AXI inputs missed hold at

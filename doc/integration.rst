@@ -214,7 +214,7 @@ at the same arrival, with at most 445 ps of wire and setup outside. For example,
 PHY launches on a ``core_clk`` edge must reach the block's pins within 1,180 ps of that edge at the block's clock
 pin, and must not change earlier than 780 ps after it. The AXI master drives and samples its ports on ``axi_clk``,
 never on ``core_clk``, at the arrival of ``axi_clk`` at the AXI port registers. Two of its 890 ps budgets together
-exceed the 1,778 ps period, so every AXI output is a register.
+exceed the 1,778 ps period, so every AXI output is a register, gated by the reset flags.
 
 Resets
 ======

@@ -285,12 +285,13 @@ A beat with ``in_valid`` high leaves on the outputs TILE_LATENCY cycles later wi
 With ``LANES`` = 2 the tile takes a beat in every cycle. For a fix at position p of codeword c = 2t+k the lane is 16
 (p div 4) + ((c + 4 (p mod 4)) mod 16).
 
-Between beats the output registers hold the last beat. A reset clears ``out_valid``, ``out_poison``, ``out_fixed``,
-``out_lane`` and the inner valid bits on the first ``clk`` edge with ``rst_n`` low, and the beats still in the
-pipeline are lost. ``out_poison``, ``out_fixed`` and ``out_lane`` then read 0 until the next beat leaves, also after
-``rst_n`` rises. ``out_data`` has no reset, and on that first edge it may still take a beat that the reset drops. In
-functional operation the top uses the outputs only while ``out_valid`` is 1, but in scan capture the stream registers
-show them in every cycle (see *Receive FEC adapter (fec_top)*, section Scan).
+Between beats the output registers hold the last beat. With ``LANES`` = 1 the outputs of codeword 0 take the next
+beat one cycle before ``out_valid`` rises. A reset clears ``out_valid``, ``out_poison``, ``out_fixed``, ``out_lane``
+and the inner valid bits on the first ``clk`` edge with ``rst_n`` low, and the beats still in the pipeline are lost.
+``out_poison``, ``out_fixed`` and ``out_lane`` then read 0 until the next beat leaves, also after ``rst_n`` rises.
+``out_data`` has no reset, and on that first edge it may still take a beat that the reset drops. In functional
+operation the top uses the outputs only while ``out_valid`` is 1, but in scan capture the stream registers show them
+in every cycle (see *Receive FEC adapter (fec_top)*, section Scan).
 
 Beats and the stream
 ====================
@@ -303,9 +304,10 @@ after a core reset they are 0 until the first beat leaves.
 
 A beat is taken when the sequencer is in ON in the cycle it is presented. In any other state it is dropped. A
 dropped beat never appears on ``rx_*``, adds one to ``DROP_COUNT`` and sets ``beat_dropped``. Every beat is
-therefore either output once or counted as dropped, except the beats lost to a power-good fault or to a core reset,
-which are neither. The sequencer enters and leaves ON once per power cycle. Around each change the beats are taken
-up to some cycle and dropped from it on, or the reverse, and never mixed.
+therefore either output once or counted as dropped, except the beats lost to a power-good fault or to a core reset
+(those in the pipeline, and those presented from one cycle before the core registers enter reset until they leave
+it), which are neither. The sequencer enters and leaves ON once per power cycle. Around each change the beats are
+taken up to some cycle and dropped from it on, or the reverse, and never mixed.
 
 A beat whose ``phy_valid`` bits disagree is taken or dropped like any other. The bytes of each module whose bit is 0
 are taken as zero. If the beat is taken, it leaves after LATENCY cycles with ``rx_valid`` high and all ``rx_poison``
@@ -327,7 +329,7 @@ aligned, and address bits [1:0] are ignored.
 A write is accepted in a cycle in which ``axi_awvalid`` and ``axi_wvalid`` are both high. ``axi_awready`` and
 ``axi_wready`` are high together, for exactly one cycle per accepted write, and never while only one of the two
 valid bits is high. A read is accepted in a cycle in which ``axi_arvalid`` is high, and ``axi_arready`` is high for
-exactly one cycle per accepted read. Both ready outputs are registers.
+exactly one cycle per accepted read. Both ready outputs are registers, gated by the reset flags.
 
 The slave holds one transfer at a time. After accepting one, it accepts no other until that transfer's response has
 been taken (``axi_bvalid`` and ``axi_bready``, or ``axi_rvalid`` and ``axi_rready``). A transfer presented once the
@@ -335,11 +337,12 @@ previous response has been taken, with both resets inactive, is accepted within 
 read are presented in the same cycle, the write is accepted first and the read after the write's response has been
 taken, so the read sees the write.
 
-Each access is performed in the core domain in one core cycle between its acceptance and its response. A read
-returns the registers as they stood at the start of that core cycle, before any hardware update on its closing edge.
-Reads have no side effects. The response (``axi_bvalid``, or ``axi_rvalid`` with ``axi_rdata``) follows within
-AXI_RESPONSE cycles of the acceptance and is held, with ``axi_rdata`` stable, until it is taken. ``axi_bresp`` and
-``axi_rresp`` are always 2'b00 (OKAY). ``axi_rdata`` is defined only while ``axi_rvalid`` is 1.
+Each access is performed in the core domain in one core cycle between its acceptance and its response (the
+``counter_clear`` of a CTRL write acts one cycle later). A read returns the registers as they stood at the start of
+that core cycle, before any hardware update on its closing edge. Reads have no side effects. The response
+(``axi_bvalid``, or ``axi_rvalid`` with ``axi_rdata``) follows within AXI_RESPONSE cycles of the acceptance and is
+held, with ``axi_rdata`` stable, until it is taken. ``axi_bresp`` and ``axi_rresp`` are always 2'b00 (OKAY).
+``axi_rdata`` is defined only while ``axi_rvalid`` is 1.
 
 ``axi_wstrb`` is honoured per byte, and a register bit changes only if the strobe of its byte is set. Every writable
 bit is in byte 0, and a write with ``axi_wstrb[0]`` at 0 changes nothing, and it is answered like any other. Writes
@@ -563,8 +566,9 @@ Power-good is acted on as follows.
      - Ignored.
 
 After a fault in ON, ``rx_valid`` reads 0 from the PG_CLAMP-th ``core_clk`` edge after the pin falls. The beats that
-leave before that are correct, and the beats that would have left later are lost without being counted. Only a new
-write of ``fec_on`` = 1 starts a power-up again.
+leave before that are correct, and the beats that would have left later are lost, and counted only in
+``MISMATCH_COUNT`` when their ``phy_valid`` bits disagreed. Only a new write of ``fec_on`` = 1 starts a power-up
+again.
 
 Resets
 ======
@@ -675,10 +679,10 @@ Numbers
      - 6 cycles
      - from a beat on ``phy_*`` to its output on ``rx_*``
    * - TILE_LATENCY
-     - 4 cycles
+     - 4 cycles (5 with ``LANES`` = 1)
      - from ``in_valid`` at the tile pins to ``out_valid``
    * - COUNT_DELAY
-     - 7 cycles
+     - 7 cycles for ``LANE_COUNT``, 2 for ``DROP_COUNT``, ``MISMATCH_COUNT`` and their causes
      - from a beat to its counts and interrupt causes in their registers
    * - CORE_RESET_MIN
      - 4 ``core_clk`` cycles
@@ -721,8 +725,8 @@ Numbers
      - longest delay from a change of ``IRQ_STATUS & IRQ_ENABLE`` to ``irq``
    * - RESET_LAG
      - 2 to 8 ``core_clk`` edges
-     - from a change of ``core_rst_n`` at the pin to the same change at every core register (the design takes 4 or
-       5: the synchroniser, then two register stages that fan the reset out)
+     - from a change of ``core_rst_n`` at the pin to the same change at every core register, on the same edge for
+       all of them (the design takes 4 or 5: the synchroniser, then two register stages that fan the reset out)
    * - SEQ_CAUSE_DELAY
      - 0 or 1 ``core_clk`` edge
      - from the sequencer's state change to its interrupt cause (``pg_fault``, ``power_done``) in ``IRQ_STATUS``

@@ -202,8 +202,9 @@ mismatch bit is clear. Stage B adds the counts into the saturating counters. A c
 an increment in the same cycle.
 
 Each tile has ``LANES`` decode lanes of one codeword per cycle each. We plan 2, and 1 is acceptable if the PHY runs
-at 16 GT/s. With one lane, a tile decodes its two codewords on consecutive cycles, both results appear together one
-cycle later, and beats must be at least two cycles apart. The top's mismatch delay then takes one more register, and
+at 16 GT/s. With one lane, a tile decodes its two codewords on consecutive cycles, the result of codeword 0 reaches
+the output registers one cycle before that of codeword 1, which comes with ``out_valid`` one cycle later than with
+two lanes, and beats must be at least two cycles apart. The top's mismatch delay then takes one more register, and
 the stream runs at half rate. ``LANES`` is set from the first synthesis, and this specification describes ``LANES``
 = 2.
 
@@ -260,11 +261,11 @@ gate enables.
 
 OpenROAD builds one tree per clock and never balances two trees against each other. The core tree spans the whole
 800 um block, while the AXI tree serves only the west region and would arrive several hundred picoseconds earlier.
-The clock tree script therefore inserts a delay between ``u_axi_clk_mux`` and the AXI tree that brings the AXI
-registers of the crossings to the mean arrival of their core registers, at SS and at FF. It mixes BUFx2 stages with
-BUFx24 stages that drive long wires, because the two scale differently between the corners. ``scripts/axi_skew.tcl`` measures the skew between the two
-clocks at the crossing registers after the tree and fails above 30 ps. The delay sits after the mux so that
-``scan_clk`` passes it too, which keeps the AXI-to-core paths balanced in scan capture.
+The clock tree script therefore inserts a balancing delay between ``u_axi_clk_mux`` and the AXI tree, of BUFx2
+stages and BUFx24 stages that drive long wires. The crossings are not balanced: ``scripts/axi_skew.tcl`` measures
+the skew between the two clocks at the crossing registers, with no limit, and in run top-r9 the pairs stood up to
+-177.2 and +205.1 ps apart at SS (-104.2 and +150.2 ps at FF). Sign-off times every crossing path with the
+inter-clock uncertainty. The delay sits after the mux, so ``scan_clk`` passes it too.
 
 Everything that the core updates (counters, status, interrupt causes) lives in the core domain. The AXI slave only
 carries requests and responses, and read data crosses from a core-domain register beside the slave, so no one-cycle
@@ -287,7 +288,8 @@ clocks must run while their reset is low.
      - what it resets
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
-     - CSRs, all counters, the beat input valid and mismatch bits, the stream registers, the core side of the AXI
+     - CSRs, all counters, the accept copies behind the beat valid bits, the mismatch delay (not the flags), the
+       stream registers, the core side of the AXI
        handshake and the sequencer
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
@@ -670,7 +672,7 @@ for setup and 8 ps for hold. Port budgets count from the mean clock arrival at t
      - 417 ps for clock to output, so the stream registers sit at the pins
    * - ``axi_*``, ``irq``
      - 890 ps each way on ``axi_clk``
-     - two budgets exceed the 1,778 ps period, so the AXI outputs are registers, with about 860 ps left inside
+     - two budgets exceed the 1,778 ps period, so the AXI outputs are registers, gated by the reset flags, with about 860 ps left inside
        each way
    * - scan ports
      - 2 ns each way on ``scan_clk``

@@ -80,8 +80,9 @@ proc crossing_gap {} {
 
 # axi_clk balancing delay
 # OpenROAD builds each tree on its own, and the small AXI tree comes out far earlier than the core tree, whose
-# registers wait for the tiles' own insertion delay. A chain after the axi_clk mux brings the AXI side of the
-# crossings to the mean arrival of the core side at SS and at FF. The core tree is 1.6 times as slow at SS as
+# registers wait for the tiles' own insertion delay. A chain after the axi_clk mux aims the AXI side of the
+# crossings at the mean arrival of the core side at SS and at FF, on the tree's estimated wires. It does not
+# balance the crossings: scripts/axi_skew.tcl measures their skew, with no limit. The core tree is 1.6 times as slow at SS as
 # at FF, while a BUFx2 chain is 2.3 to 2.6 times and a BUFx24 that drives a long wire about 1.4 times, since the
 # extraction rules give one RC corner. So the chain mixes the two: BUFx2 stages at the mux, ahead of the
 # tree's root, and BUFx24 stages placed in turn at the mux and a reach away from it. One stage of each is
