@@ -83,15 +83,46 @@ foreach net [$block getNets] {
   }
   lappend short_nets [list $net $hpwl $kept]
 }
-utl::info FLW 790 "Regroute: [llength $short_nets] signal nets of at most four pins within the rule on the stage's\
+utl::info FLW 782 "Regroute: [llength $short_nets] signal nets of at most four pins within the rule on the stage's\
   guides, $own_detoured over it, $no_guides without guides"
 
+# Overflow against the reserve
+# In run top-r13 the route with this reserve ended with 14 global-route cells one or two tracks over (GRT-0116),
+# at the middle of the south band and over the tile row, after 60 congestion iterations, and the trials with 20%
+# on M3 or 35% on M2 did not clear them either. The stage's own route, with 10% reserved, has no overflow, so the
+# cells over are over only against the room that the reserve keeps for detailed routing, which may then use it
+# there. So the route may end with overflow, up to a bound: more than 100 tracks over means the reserve does not
+# fit the placement, and the stage fails. The router writes its congestion report only when cells overflow (the
+# stage's own route, with none, wrote none); the report holds one entry for each cell over, with its overflow.
+set congestion_report $::env(REPORTS_DIR)/congestion_regroute.rpt
+file delete -force $congestion_report
 set_global_routing_layer_adjustment M2-M7 0.10
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 pin_access
-global_route -congestion_iterations 30 -verbose -resistance_aware \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_regroute.rpt
+global_route -congestion_iterations 30 -allow_congestion -verbose -resistance_aware \
+  -congestion_report_file $congestion_report
+set overflow 0
+set overflow_cells 0
+if { [file exists $congestion_report] } {
+  set report [open $congestion_report]
+  foreach line [split [read $report] "\n"] {
+    if { [regexp {overflow:(\d+)} $line - count] } {
+      incr overflow $count
+      incr overflow_cells
+    } elseif { [regexp {overflow} $line] } {
+      utl::error FLW 787 "Regroute: unread line in $congestion_report: $line"
+    }
+  }
+  close $report
+  if { $overflow_cells == 0 } {
+    utl::error FLW 788 "Regroute: $congestion_report was written but names no overflowed cell"
+  }
+}
+utl::info FLW 789 "Regroute: $overflow tracks over the reserve in $overflow_cells global-route cells"
+if { $overflow > 100 } {
+  utl::error FLW 795 "Regroute: $overflow tracks over the reserve, more than 100"
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -117,17 +148,17 @@ foreach entry $short_nets {
   }
   set own_length [guide_length [$net getGuides]]
   if { [llength [$net getGuides]] != [llength $kept] } {
-    utl::error FLW 791 "Regroute: net [$net getName] took [llength [$net getGuides]] of its [llength $kept] guides"
+    utl::error FLW 783 "Regroute: net [$net getName] took [llength [$net getGuides]] of its [llength $kept] guides"
   }
   incr restored
   incr restored_length [expr { $new_length - $own_length }]
   if { $examples < 5 } {
     incr examples
-    utl::info FLW 792 [format "Regroute: %s, %.1f um apart, guides %.1f um here, %.1f um kept" [$net getName] \
+    utl::info FLW 784 [format "Regroute: %s, %.1f um apart, guides %.1f um here, %.1f um kept" [$net getName] \
       [expr { double($hpwl) / $unit }] [expr { double($new_length) / $unit }] [expr { double($own_length) / $unit }]]
   }
 }
-utl::info FLW 793 [format "Regroute: %d nets kept the stage's own guides, %.0f um of detour taken out" $restored \
+utl::info FLW 785 [format "Regroute: %d nets kept the stage's own guides, %.0f um of detour taken out" $restored \
   [expr { double($restored_length) / $unit }]]
 
 # Count again, on the guides that detailed routing reads
@@ -139,7 +170,7 @@ foreach entry $short_nets {
   }
 }
 if { $left > 0 } {
-  utl::error FLW 794 "Regroute: $left short nets still detoured after their guides were restored"
+  utl::error FLW 786 "Regroute: $left short nets still detoured after their guides were restored"
 }
 
 # route.guide is written from the router's own routes, the detours included; detailed routing reads the guides

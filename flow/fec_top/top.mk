@@ -63,7 +63,7 @@ endef
 
 .PHONY: top-views top-synth top-floorplan top-place top-grt top-upf top-upf-test top-timing top-image top-bumps
 .PHONY: top-bumps-check top-check-floorplan top-check-floorplan-test top-fec-off-check top-all top-eco
-.PHONY: top-cts top-groute top-route top-final
+.PHONY: top-cts top-groute top-regroute top-route top-final
 
 top-views:
 	@for view in $(TOP_TILE_VIEWS); do \
@@ -170,20 +170,26 @@ TOP_ORFS_ROUTE = taskset -c $(TOP_ROUTE_CPUS) $(MAKE) --no-print-directory -C $(
 	DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION)
 # Global and detailed routing are stages of their own, since detailed routing takes hours and starts from the
 # saved global-route database.
-# After the repair, regroute.tcl routes the repaired database again with more of M2 and M3 reserved, as the guides
-# of detailed routing.
-TOP_GROUTE_IN = $(TOP_STAMPS)/cts $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/regroute.tcl \
-	$(TOP_ROOT)/flow/common/connect.tcl
+# Global route and its repair, kept as 5_1_grt_repaired.odb
+TOP_GROUTE_IN = $(TOP_STAMPS)/cts $(TOP_FLOW)/pre_global_route.tcl $(TOP_ROOT)/flow/common/connect.tcl
 
 top-groute: top-cts
 	$(call top_stage,groute,$(TOP_GROUTE_IN),$(TOP_ORFS) clean_route && $(TOP_ORFS_ROUTE) do-5_1_grt && \
-		cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_repaired.odb && \
+		cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_repaired.odb,\
+		$(TOP_RESULTS)/5_1_grt_repaired.odb)
+
+# regroute.tcl routes the repaired database again with more of M2 and M3 reserved, as the guides of detailed
+# routing. It is a stage of its own, so that a change to it starts from the repaired database.
+TOP_REGROUTE_IN = $(TOP_STAMPS)/groute $(TOP_FLOW)/regroute.tcl
+
+top-regroute: top-groute
+	$(call top_stage,regroute,$(TOP_REGROUTE_IN),cp $(TOP_RESULTS)/5_1_grt_repaired.odb $(TOP_RESULTS)/5_1_grt.odb && \
 		$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_FLOW)/regroute.tcl RUN_LOG_NAME_STEM=5_1_regroute,\
 		$(TOP_RESULTS)/5_1_grt.odb)
 
-TOP_ROUTE_IN = $(TOP_STAMPS)/groute $(TOP_ROOT)/flow/common/connect.tcl $(TOP_FLOW)/route.mk
+TOP_ROUTE_IN = $(TOP_STAMPS)/regroute $(TOP_ROOT)/flow/common/connect.tcl $(TOP_FLOW)/route.mk
 
-top-route: top-groute
+top-route: top-regroute
 	$(call top_stage,route,$(TOP_ROUTE_IN),$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route \
 		do-5_route.sdc && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb,\
 		$(TOP_RESULTS)/5_route_routed.odb)
