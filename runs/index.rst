@@ -213,3 +213,15 @@ file.
      - 0 (router); sign-off routing: 0 (routing and LVS pass but for their pending rows)
      - not recorded
      - top-r12-route-eco-signoff.rst
+   * - top-r13
+     - fec_tile, fec_top
+     - both levels rebuilt on a new machine: tile to GDS and sign-off (PASS); top through the tree and the global
+       route stage, whose guides routed again with half of M2 and 35% of M3 reserved ended with overflow
+       (GRT-0116, 14 tracks over); trials of the reserve
+     - tile +16.4 (sign-off); top +0.011 after repair at global route, -24.9 after the tree
+     - 0 at global route
+     - tile +4.6 (sign-off); top -46.1 after the tree
+     - 0 (stage's own route); 14 with the larger reserve
+     - not run on the top
+     - tile 1,797
+     - top-r13-rebuild-regroute.rst

@@ -36,7 +36,7 @@ those of `fec_tile` are from its `--release` sign-off in run top-r9 at commit f6
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.889 ps) | tile: setup +10.7 ps at SS, hold +11.0 ps at FF; top: setup -76.5 ps at SS (219 endpoints), hold -85.1 ps at SS and -62.2 ps at FF (open) | top-r9 (tile), top-r12 |
+| core clock | 1.125 GHz (888.889 ps) | tile: setup +10.7 ps at SS, hold +11.0 ps at FF (rebuilt in run top-r13 on another machine: SIGNOFF PASS, +16.4 and +4.6 ps); top: setup -76.5 ps at SS (219 endpoints), hold -85.1 ps at SS and -62.2 ps at FF (open) | top-r9 (tile), top-r12 |
 | latency, module beat to stream | at most 8 cycles, fixed | 6 (`FIGURE latency_cycles`) | bench `+test=sustained`, top-r9 sign-off |
 | stream payload rate, beats on 8 of 9 cycles | at least 3,711 Gb/s | 3,711.9995 Gb/s (3712 as sign-off rounds it) | bench `+test=sustained` |
 | tile size | 18,500 cells at most (about twice the synthesis count) | 9,237 cells at synthesis, 10,915 placed and routed (`LANES` = 2) | top-r6 |
@@ -61,6 +61,7 @@ those of `fec_tile` are from its `--release` sign-off in run top-r9 at commit f6
 
 | item | figure | cause and state |
 |---|---|---|
+| guides of detailed routing (`make top-regroute`) | run top-r13 (both levels rebuilt on a new machine): the route with half of M2 and 35% of M3 reserved ended with 14 tracks over in 13 cells (GRT-0116) after 60 congestion iterations, at the middle of the south band; 20% on M3 left 11 | This placement has more wire across the middle than run top-r9's. The stage now routes with `-allow_congestion` and fails above 100 tracks over, and gives short nets that it detours the stage's own guides back (commits of run top-r13); neither has run on the top yet. The top was not routed in run top-r13, so the sign-off of record stays run top-r12's. Run top-r13's tree read 97.8 ps of clock pin slew at SS and -46.1 ps of hold at FF (`runs/top-r13-rebuild-regroute.rst`). |
 | routed ECO stage (`make top-eco`) | run top-r12: 2,929 nets routed again with 72,813 held, 5 violations after round 1's pass 20; on the wires extracted after it setup -169.3 ps and hold -9.8 ps at SS against -76.5 and -85.1 ps before, 254 slew misses | Its edits (221 slew buffers, 14 split buffers, 237 cells resized, 216 hold cells) read setup -3.7 ps and hold +0.1 ps before routing, with new nets loaded at 0.2 fF/um of their half perimeter (commit d334ed1). It also routes again the 277 detoured nets (commit 5d2dad6), but its incremental global route sent 206 of them round the same congestion, so the slew misses and the setup misses behind them stayed. A second round (674 nets) was stopped at 24 violations after pass 24, above round 1's 5. Its guards refused the database (FLW-0780), so `make signoff` stops at the top's layout step and does not sign off the top. Run top-r10: 163 violations, setup -399.5 ps. |
 | top setup and hold (`fec_top:slack`) | run top-r12 sign-off (route stage's database): setup -76.5 ps at SS (219 endpoints, -4.488 ns in all), hold -85.1 ps at SS, -62.2 ps at FF (117 endpoints), -85.7 ps in shift, `axi_arready` -67.9 ps in shift at TT | The setup misses run from the flag copies into tiles 2 to 6 over the detoured nets (a NOR2x1 driving 229 um of wire to a tile pin 41 um away). The hold misses are those that the ECO's delay cells meet (+0.1 ps before its routing, -9.8 ps after). Run top-r9: -97.4 and -72.2 ps. |
 | top clocks (`fec_top:clocks`) | run top-r12 sign-off: port registers up to 57.2 ps from the mean at SS (102 of 7,897 over 44.4 ps), the worst `u_beat_in.module_slice[6].slice_data[81]`; TT and FF within; clock slew within 60 ps at TT | Run top-r11's tree (scan order, quarter tile branches, root moved) read 35.5 ps on estimated wires; extracted, the spread grows as in run top-r9 (39.8 ps estimated, 67.5 ps with 505 over extracted). The clock slew miss of run top-r9 (70.2 ps at the tile gates' enable registers) is gone with the quarter branches. The spread on extracted wires has not been traced register by register. |
@@ -123,7 +124,7 @@ The flow, stage by stage (each stage saves its database and runs again only when
 
     make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final
     make tile-abstract TILE_ABSTRACT_FROM=final
-    make top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final
+    make top-synth top-floorplan top-place top-cts top-groute top-regroute top-route top-eco top-final
     signoff run signoff/fec_tile.toml
     signoff run signoff/fec_top.toml
 
